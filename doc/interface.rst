@@ -1,0 +1,403 @@
+Julgoldite-SFU interface
+========================
+
+Julgoldite-SFU takes one vector operation per ``clk`` cycle from the vector
+register file, evaluates exp2, log2, reciprocal or reciprocal square root on
+each of its 32 FP32 operands, and returns the results in issue order with a
+fixed latency. Operations are held in a 64-entry operand queue and issued to
+four lane-group partitions. Configuration, table loading and sensor readout
+use a 16-bit register ring on ``ring_clk``, which is asynchronous to ``clk``.
+
+This page gives everything that can be seen at the ports and in the ring
+registers. The arithmetic of each function, and the table formats, are in
+:doc:`arithmetic`.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Description
+   * - ``clk``
+     - Main clock, 1.41 GHz (709 ps) in functional mode, 100 MHz in scan shift.
+   * - ``rst_n``
+     - Active-low reset of the ``clk`` domain, synchronous to ``clk``.
+       Minimum length 32 ``clk`` cycles.
+   * - ``ring_clk``
+     - Ring clock, 250 MHz (4.0 ns), asynchronous to ``clk``. 100 MHz in
+       scan shift.
+   * - ``ring_rst_n``
+     - Active-low reset of the ``ring_clk`` domain, synchronous to
+       ``ring_clk``. Minimum length 8 ``ring_clk`` cycles.
+
+Every input is sampled on the rising edge of its clock and every output
+changes after the rising edge of its clock. A reset counts from the first
+rising edge of its clock at which it is sampled low, and ends at the first
+rising edge at which it is sampled high. The ``rst_n`` minimum covers three
+``ring_clk`` cycles, so the ring side of each handshake sees the ``clk`` side
+cleared before the reset ends.
+
+Operation interface
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``op_valid``
+     - in
+     - 1
+     - An operation is presented in this cycle.
+   * - ``op_data``
+     - in
+     - 1024
+     - Operands, FP32, lane *i* in bits ``[32*i+31:32*i]``.
+   * - ``op_func``
+     - in
+     - 2
+     - Function: 0 exp2, 1 log2, 2 reciprocal, 3 reciprocal square root.
+   * - ``op_mask``
+     - in
+     - 32
+     - Lane *i* is computed when bit *i* is set. A masked lane returns +0.0.
+   * - ``op_tag``
+     - in
+     - 8
+     - Returned unchanged with the result.
+   * - ``credit_return``
+     - out
+     - 1
+     - One-cycle pulse for each operation that has left the operand queue
+       or the bypass register on its last pass.
+   * - ``res_valid``
+     - out
+     - 1
+     - A result is presented in this cycle.
+   * - ``res_data``
+     - out
+     - 1024
+     - Results, lane *i* in bits ``[32*i+31:32*i]``.
+   * - ``res_mask``
+     - out
+     - 32
+     - ``op_mask`` of the operation.
+   * - ``res_tag``
+     - out
+     - 8
+     - ``op_tag`` of the operation.
+
+The interface has no ready signal. The register file may send an operation
+only while it holds a credit. It holds 64 credits after ``rst_n``, resets its
+count with the same reset, spends one for each ``op_valid`` and gets one back
+for each ``credit_return`` pulse. Operations are accepted in every cycle
+outside reset, including the first cycle after ``rst_n`` ends.
+
+An operation is *held* from the cycle in which ``op_valid`` is sampled until
+the ``credit_return`` pulse for it. The unit can hold 64 operations. An
+``op_valid`` sampled while 64 operations are held breaks the credit protocol:
+the operation is dropped, gets no result and no credit, and sets
+``ERROR.queue_overflow``.
+
+A vector takes ``ceil(8 / LANES)`` issue passes of one cycle each (one pass
+at the planned ``LANES`` of 8). ``credit_return`` pulses in the cycle after
+an operation leaves the queue, or the bypass register, on its last pass.
+Credits are returned in issue order, one pulse at most per cycle.
+
+Results leave in the order in which the operations were accepted, each
+exactly once, on one ``res_valid`` cycle carrying all 32 lanes. The latency
+from the edge that samples ``op_valid`` to the edge at which the testbench
+first samples ``res_valid`` for it is 16 cycles when the queue is empty and
+no stall is active, for every lane, plus one cycle for each extra pass. Of
+these, the last 14 cycles run from the operation's issue edge (the edge at
+which it enters the issue register, two edges after the edge that sampled
+``op_valid`` when the queue is empty) to the edge at which the testbench
+first samples ``res_valid``, whatever the queue did before. The port output
+register is loaded 13 edges after the issue edge.
+
+Issue order and stalls
+----------------------
+
+The sequencer issues at most one slot per cycle. A table write (see Ring
+registers) takes a slot of its own, with priority over the queue. Every
+operation therefore sees exactly the tables written in slots issued before
+its own. Between a table write and operations that travel at the same time,
+the order is free, with two bounds: an operation whose result left the pins
+before the ``TABLE_WRITE`` request reached the ring node used the old entry,
+and one accepted at the pins after the ``TABLE_WRITE`` response left the node
+uses the new entry.
+
+Droop alert
+-----------
+
+The sensor's ``droop_alert`` output is asynchronous. Any pulse of at least
+50 ps is caught and held by a set-dominant capture stage ahead of a two-stage
+synchronizer, so even pulses shorter than one ``clk`` period stall issue and
+are counted. Issue from the queue stops no later than the fifth ``clk`` edge
+after the alert rises: that edge and later ones load no queue operation into
+the issue register until the stall ends. The stall ends no later than five
+``clk`` edges after the alert falls and its capture has been seen.
+
+While stalled, operations are still accepted into the queue up to its
+capacity, credits stop because nothing leaves the queue, and table-write
+slots still issue. ``CONTROL.droop_stall_enable`` low turns the stall off.
+``DROOP_COUNT`` counts the rising edges of the synchronized alert, so it
+agrees with the number of stalls. Pulses that arrive while an earlier one is
+still held merge into one stall and one count.
+
+Resets
+------
+
+Table contents survive both resets. Data registers are not reset. While a
+reset is low, the ports behind it accept nothing, and its outputs are
+inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - Clears the queue, the bypass and issue registers, every pipeline valid
+       bit, the credit logic, the droop stall and capture, ``ERROR``,
+       ``DROOP_COUNT`` and the ``clk`` side of both handshakes. Held and
+       in-flight operations are lost, with no result and no credit.
+       ``credit_return`` and ``res_valid`` stay low and ``op_valid`` is
+       ignored while it is low. The ring keeps running: registers in the
+       ring domain keep their values, reads are answered, and a
+       ``TABLE_WRITE`` or ``ERROR`` write that reaches the node while the
+       ring side sees the ``clk`` domain in reset is refused. The ring side
+       sees the reset up to three ``ring_clk`` edges late through its
+       synchronizer. A table write accepted before
+       the reset that had not reached the table-read stage stays pending and
+       is issued after the reset.
+   * - ``ring_rst_n``
+     - Clears the ring node, every ring register to its reset value (sensor
+       disabled, trim 0), the status snapshot and the ring side of both
+       handshakes. Packets in flight through the node are lost.
+       ``ring_out_valid`` is low while it is low. After it ends, the node
+       ignores flits until it has seen an idle slot (``ring_in_valid``
+       low). A table write that the ``clk`` side has already issued
+       completes. Operations are not affected.
+
+Ring interface
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - A flit is present on ``ring_in_data``. Low marks an idle slot.
+   * - ``ring_in_data``
+     - in
+     - 16
+     - Flit from the previous node.
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - A flit is present on ``ring_out_data``.
+   * - ``ring_out_data``
+     - out
+     - 16
+     - Flit to the next node.
+
+The node registers every flit in and out, so each flit leaves one
+``ring_clk`` cycle after it arrives, in the same slot order. A packet is two
+flits in consecutive slots, a header and a data flit, and packets are
+separated by at least one idle slot. A packet starts on the first valid flit
+after an idle slot. A packet cut short by an idle slot or by ``ring_rst_n``
+is dropped, and flits after the second of a packet are dropped (their slots
+leave idle).
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - Bits
+     - Request
+     - Response
+   * - ``[15:14]``
+     - Opcode: 0 read request, 1 write request
+     - Opcode: 2 read response, 3 write response
+   * - ``[13:8]``
+     - Hop count
+     - Status
+   * - ``[7:0]``
+     - Register address
+     - Register address
+
+The node claims a request whose hop count is zero, and forwards a request
+with a non-zero count with the count lowered by one and its data flit
+unchanged. Responses are forwarded untouched. A claimed request is answered
+by a response packet in the request's own two slots, so a response never
+collides with traffic passing the node. The response data flit holds the
+register's value for a read and the written data for a write.
+
+.. list-table:: Response status bits (header bits ``[13:8]``)
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``busy``
+     - The write was refused because the ``clk`` handshake was busy.
+   * - 1
+     - ``in_reset``
+     - The write was refused because the ``clk`` domain was in reset.
+   * - 2
+     - ``bad_address``
+     - No register at the address, or a write to a read-only register.
+       A read returns 0 and a write changes nothing.
+
+A write's status is decided when its header arrives. A claimed write that is
+cut short after its header is not made.
+
+Ring registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5F01
+     - Block identification.
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0001
+     - ``[0]`` droop_stall_enable.
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - 0x0000
+     - ``[0]`` clk_in_reset, ``[1]`` queue_empty, ``[2]`` droop_stalled,
+       ``[3]`` table_write_pending, ``[14:8]`` queue occupancy (0 to 64).
+   * - 0x03
+     - ``ERROR``
+     - RW1C
+     - 0x0000
+     - ``[0]`` queue_overflow, sticky.
+   * - 0x04
+     - ``TABLE_ADDR``
+     - RW
+     - 0x0000
+     - ``[8]`` table (0 main, 1 offset), ``[7:0]`` entry index.
+   * - 0x05 to 0x08
+     - ``TABLE_DATA0`` to ``TABLE_DATA3``
+     - RW
+     - 0x0000
+     - Table word bits ``[15:0]``, ``[31:16]``, ``[47:32]``, ``[63:48]``.
+   * - 0x09
+     - ``TABLE_WRITE``
+     - WO
+     - n/a
+     - Any write launches the table write. Reads return 0.
+   * - 0x0A
+     - ``SENSOR_CONTROL``
+     - RW
+     - 0x0000
+     - ``[0]`` enable, ``[4:1]`` trim.
+   * - 0x0B
+     - ``SENSOR_DATA``
+     - RO
+     - 0x0000
+     - ``[9:0]`` temperature, ``[10]`` temperature_valid.
+   * - 0x0C
+     - ``DROOP_COUNT``
+     - RO
+     - 0x0000
+     - Droop events, wrapping at 16 bits.
+
+Unlisted bits read 0 and ignore writes. ``STATUS.clk_in_reset`` follows
+``rst_n`` through a synchronizer. The other ``STATUS`` fields, ``ERROR`` and
+``DROOP_COUNT`` are a snapshot of the ``clk`` domain that is renewed
+continuously, so a read can be up to 20 ``ring_clk`` cycles old.
+
+An accepted ``TABLE_WRITE`` copies ``TABLE_ADDR`` and ``TABLE_DATA0`` to
+``TABLE_DATA3`` into the handshake to the ``clk`` domain, then adds one to
+``TABLE_ADDR[7:0]`` (wrapping), so that a table can be loaded by writing the
+four data registers and ``TABLE_WRITE`` for each entry. The offset table
+takes bits ``[31:0]`` of the word. The handshake stays busy until the table
+write has reached the table-read stage of every lane and the
+acknowledgement has returned, which takes about 12 ``ring_clk`` cycles.
+A ``TABLE_WRITE`` or an ``ERROR`` write that arrives while it is busy, or
+while the ``clk`` domain is in reset, is refused and changes nothing,
+``TABLE_ADDR`` included. Writing 1 to ``ERROR.queue_overflow`` clears it
+through the same handshake. A ring master that leaves three idle slots after
+each ``TABLE_WRITE`` packet and writes the four data registers between
+two table writes never meets a busy handshake.
+
+``SENSOR_CONTROL`` drives the sensor's ``enable`` and ``trim`` inputs
+through one ``ring_clk`` register. ``SENSOR_DATA`` is the sensor's output sampled on every
+``ring_clk`` edge.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Table write against operations in flight
+     - Decided by issue slot, see Issue order and stalls.
+   * - Table write during a droop stall
+     - Issued. Stalls hold only operations from the queue.
+   * - Table write while ``rst_n`` is low
+     - Refused with status ``in_reset`` if it reaches the node while the
+       ``clk`` domain is seen in reset. One accepted earlier stays pending
+       and is made after the reset.
+   * - Second ``TABLE_WRITE`` before the first completes
+     - Refused with status ``busy``.
+   * - ``op_valid`` with 64 operations held
+     - Dropped, ``ERROR.queue_overflow`` set.
+   * - Ring request while a response passes the node
+     - No conflict: responses are forwarded untouched in their own slots.
+   * - Two requests for this node in consecutive packets
+     - Each is answered in its own slots.
+   * - ``ERROR`` clear in the cycle an overflow sets it
+     - The set wins.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable for every chain. Low in functional mode.
+   * - ``scan_in``
+     - in
+     - 41
+     - Chain inputs.
+   * - ``scan_out``
+     - out
+     - 41
+     - Chain outputs.
+
+Chains 0 to 31 run inside the lane groups (chain ``8*g + c`` is chain *c* of
+group *g*), chains 32 to 39 hold the top's ``clk`` registers and chain 40 its
+``ring_clk`` registers. Scan shift runs both clocks at 100 MHz.
