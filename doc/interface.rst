@@ -345,8 +345,8 @@ each ``TABLE_WRITE`` packet and writes the four data registers between
 two table writes never meets a busy handshake.
 
 ``SENSOR_CONTROL`` drives the sensor's ``enable`` and ``trim`` inputs
-through one ``ring_clk`` register. ``SENSOR_DATA`` is the sensor's output sampled on every
-``ring_clk`` edge.
+through one ``ring_clk`` register. ``SENSOR_DATA`` is the sensor's output
+sampled on every ``ring_clk`` edge.
 
 Where requests meet
 -------------------

@@ -1,0 +1,167 @@
+Design review
+=============
+
+The architecture in :doc:`specification` was reviewed against the
+requirements before design work, by working concrete cases through it: area
+and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Every
+finding below came with a failing case, and its fix is part of the
+specification. Rows S1 to S3 were raised later against the same architecture.
+A row stays open until the test or run that covers it exists. A bench entry
+names the testbench run that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - At one operation a cycle the queue stays empty and every operation
+       takes the bypass register. Credits came back only for queue entries, so
+       the register file ran out after 64 operations and the unit hung.
+     - high
+     - One credit for every operation that leaves the queue or the bypass
+       register on its last pass.
+     - bench workload (one operation a cycle from reset, over 64 operations),
+       bench droop (stall with the queue empty)
+     - open
+   * - R2
+     - rsqrt(1 + 2\ :sup:`-6`) gave 1.0 against 0.99228, an error near
+       2\ :sup:`-7`, because fraction bit 17 reached neither the segment index
+       nor the slope multiply.
+     - high
+     - The slope multiplies every fraction bit below the segment index
+       (28 x 18), and the offset index is the segment index and the next two
+       bits.
+     - reference model error proof over every fraction and both exponent
+       parities, bench special (segment boundaries)
+     - open
+   * - R3
+     - At 6 lanes a vector takes two passes, so issue is capped at 0.5 a cycle
+       and a fixed throughput goal of 0.98 fails at an accepted size.
+     - medium
+     - Goals on ``vectors_per_cycle x passes_per_vector`` and
+       ``latency_cycles - passes_per_vector``.
+     - bench workload (FIGURE lines), goals of the top's sign-off
+     - open
+   * - R4
+     - A 200 ns droop alert during the boot load held one table write pending
+       while about 24 more arrived on a ring without a ready signal. Each was
+       dropped or overwrote the held data, and ``rst_n`` alone did the same.
+     - high
+     - The stall blocks only issue from the queue, and table-write slots have
+       priority. A write that finds the handshake busy or ``rst_n`` low is
+       refused, and every request gets a response with its status.
+     - bench tables (loads during droop alerts and during a ``rst_n`` of the
+       minimum length, every response and entry checked)
+     - open
+   * - R5
+     - A table write issued at edge 3 was acknowledged, then ``rst_n`` was
+       sampled low at edge 5, before the table-read stage. The ring side moved
+       on and the entry was never written.
+     - medium
+     - Acknowledge only at the table-read stage. A reset before then leaves
+       the request standing, and the write is issued again.
+     - bench resets (``rst_n`` in each cycle of a table-write transfer)
+     - open
+   * - R6
+     - ``ring_rst_n`` ended between a header and its data flit. The node took
+       the data flit for a header, made false writes and forwarded headers one
+       hop too far.
+     - high
+     - Packets are delimited by idle slots, a cut packet is dropped, and after
+       ``ring_rst_n`` the node waits for an idle slot.
+     - bench resets and ring (``ring_rst_n`` ending at each flit of a passing
+       packet, then a read and a write)
+     - open
+   * - R7
+     - An alert from 1.0 to 3.0 ns stalled issue but fell between two
+       ``ring_clk`` edges, so the droop count did not move.
+     - medium
+     - The count counts rising edges of the synchronized alert in the ``clk``
+       domain and reaches the ring side in the status snapshot.
+     - bench droop (stalls against the count, ``droop_stall_cycles``)
+     - open
+   * - R8
+     - With the whole queue in the hub, about 2,130 to 2,670 wires crossed
+       groups 0 and 1, against about 2,600 free M6 tracks over a group.
+     - high
+     - Queue split between the west bar and the hub, every group facing west,
+       so the buses taper to about 1,600, 1,050 and 530 wires.
+     - placed top global route report (M6 use over each group)
+     - open
+   * - R9
+     - The SRAMs alone draw 194 mW on 0.133 mm\ :sup:`2`. At that density,
+       one feed point a bump on a 50 um pitch gives about 3% of drop.
+     - high
+     - Each bump fed over its pad, wide and close M8 and M9 straps, a bump
+       pair over the sensor, 0.4% in a group and 1.6% at the top, grid sized
+       from an IR run at the floorplan stage.
+     - ir check at both levels, sensor supply pins from the top's voltage
+       report
+     - open
+   * - R10
+     - Four 42 um macros side by side in a 48 um lane-pair slice, with all
+       pins on one M4 edge. Three faced a neighbour's back, and their 289
+       wires had about 270 tracks in the gaps.
+     - high
+     - Table SRAMs in rows along the group's north and south edges, each pin
+       edge facing a channel into the lane logic, with a track budget.
+     - lane group global route without overflow, project floorplan check
+       (macro orientation)
+     - open
+   * - R11
+     - Groups at 64% and the top's strips at 46% averaged 62% only by chance,
+       and three queue columns across the sensor needed 192 of 194 um of
+       height.
+     - medium
+     - Utilization counted flat over both levels, and the queue split with
+       its columns beside the sensor.
+     - project floorplan check (utilization), legal macro placement at both
+       levels
+     - open
+   * - R12
+     - A routing blockage on M1 to M6 binds every net, so the sensor's own 18
+       signal pins on M4 could not be reached.
+     - medium
+     - A corridor on M4 and M5 through the north halo over the pin row, and a
+       check after routing that only the sensor's nets have wires in the halo
+       or over the sensor.
+     - routed top without opens on those nets, halo check after routing
+       (which must fail on a layout with a foreign wire in the halo)
+     - open
+   * - S1
+     - The ``clk`` port is at the north edge center, about 300 um from the
+       west-bar port registers, which hang at the far end of the trunk. Their
+       spread along the 194 um edge and the late derate on that insertion
+       count against the result (300 ps) and credit (350 ps) output budgets,
+       counted from the mean arrival at the port registers, and against the
+       bound of 5% of the period or 30 ps on their skew to that mean.
+     - medium
+     - Under consideration: the ``clk`` port nearer the west bar, or an early
+       branch off the trunk for the port registers.
+     - sign-off clocks and slack on the routed top (port skew, output
+       budgets)
+     - open
+   * - S2
+     - The top's IR analysis had no stated load for the four groups or the
+       sensor, so the 1.6% share and the 1% at the sensor's pins could be
+       judged on a light load.
+     - high
+     - Each group's supply pins carry its measured SRAM and logic power, the
+       sensor 0.3 mW, and a run with a macro that has no power fails.
+     - ir check at both levels
+     - open
+   * - S3
+     - A droop alert shorter than one ``clk`` period can fall between two
+       edges, and a plain synchronizer misses it, with no stall and no count.
+     - high
+     - Set-dominant capture ahead of the synchronizer, which catches any pulse
+       of 50 ps or more.
+     - bench droop (short pulses)
+     - open
