@@ -181,8 +181,8 @@ inactive.
        handshakes. Packets in flight through the node are lost.
        ``ring_out_valid`` is low while it is low. After it ends, the node
        ignores flits until it has seen an idle slot (``ring_in_valid``
-       low). A table write that the ``clk`` side has already issued
-       completes. Operations are not affected.
+       low, sampled after the reset ended). A table write that the ``clk``
+       side has already issued completes. Operations are not affected.
 
 Ring interface
 --------------
@@ -211,8 +211,9 @@ Ring interface
      - 16
      - Flit to the next node.
 
-The node registers every flit in and out, so each flit leaves one
-``ring_clk`` cycle after it arrives, in the same slot order. A packet is two
+The node registers every flit in and out, so a flit sampled at one
+``ring_clk`` edge is driven on ``ring_out_data`` after the next edge, one
+cycle later than a wire would give, in the same slot order. A packet is two
 flits in consecutive slots, a header and a data flit, and packets are
 separated by at least one idle slot. A packet starts on the first valid flit
 after an idle slot. A packet cut short by an idle slot or by ``ring_rst_n``
@@ -328,7 +329,9 @@ Ring registers
 Unlisted bits read 0 and ignore writes. ``STATUS.clk_in_reset`` follows
 ``rst_n`` through a synchronizer. The other ``STATUS`` fields, ``ERROR`` and
 ``DROOP_COUNT`` are a snapshot of the ``clk`` domain that is renewed
-continuously, so a read can be up to 20 ``ring_clk`` cycles old.
+continuously, so a read can be up to 20 ``ring_clk`` cycles old. While
+``rst_n`` is low the snapshot is not renewed, so these fields keep their
+values from before the reset until a few ``ring_clk`` cycles after it ends.
 
 An accepted ``TABLE_WRITE`` copies ``TABLE_ADDR`` and ``TABLE_DATA0`` to
 ``TABLE_DATA3`` into the handshake to the ``clk`` domain, then adds one to
@@ -363,9 +366,13 @@ Where requests meet
    * - Table write while ``rst_n`` is low
      - Refused with status ``in_reset`` if it reaches the node while the
        ``clk`` domain is seen in reset. One accepted earlier stays pending
-       and is made after the reset.
+       and is made after the reset. If the reset falls between the write
+       reaching the lanes and the ring side seeing its acknowledge, the
+       same write is made a second time after the reset, which leaves the
+       entry as written.
    * - Second ``TABLE_WRITE`` before the first completes
-     - Refused with status ``busy``.
+     - Refused with status ``busy``, together with ``in_reset`` when the
+       ``clk`` domain is also seen in reset.
    * - ``op_valid`` with 64 operations held
      - Dropped, ``ERROR.queue_overflow`` set.
    * - Ring request while a response passes the node
