@@ -1,0 +1,38 @@
+# Tool bindings
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= $(shell command -v laypnr)
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+VIEWER_EXE ?= openroad
+
+# Synthesis of one level: $(call synthesize,TOP,FILES,SDC,MACRO_LIBS,OUT_DIR)
+define synthesize
+	mkdir -p $(5)
+	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_MACRO_LIBS="$(4)" SYNTH_OUT_DIR=$(5) \
+	SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" NUM_CORES=$(THREADS) LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	$(SYNTH_EXE) $(TOOLS_DIR)/synthesis.tcl 2>&1 | tee $(5)/synthesis.log
+	grep -q "^synthesis: wrote" $(5)/synthesis.log
+endef
+
+# The stock flow on the place-and-route tool, from the synthesized netlist
+FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
+
+# Layout pictures come from the open viewer, through DEF
+define layout_image
+	mkdir -p $(dir $(2))
+	DEF_FILE=$(1) IMAGE_FILE=$(2) LEF_FILES="$(3)" QT_QPA_PLATFORM=offscreen \
+	$(VIEWER_EXE) -no_init -exit $(FLOW_SCRIPTS)/save_image.tcl
+endef
+
+# Abstract of a hardened level on the place-and-route tool
+define write_abstract
+	mkdir -p $(dir $(2))
+	ODB_FILE=$(1) LEF_FILE=$(2) $(PNR_EXE) -exit $(FLOW_SCRIPTS)/abstract.tcl
+endef
+
+# Database to DEF on the place-and-route tool
+define write_def
+	mkdir -p $(dir $(2))
+	ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -exit $(FLOW_SCRIPTS)/write_def.tcl
+endef
