@@ -1,0 +1,59 @@
+# sfu scan shift mode
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 21 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Derate the queue SRAMs by 10% because their views are typical only
+set sram_cells [get_lib_cells -quiet */fakeregfile_64x64]
+if {[llength $sram_cells]} {
+  set_timing_derate -early 0.90 -cell_delay $sram_cells
+  set_timing_derate -late 1.10 -cell_delay $sram_cells
+}
+
+# Hold scan_en high to shift every chain
+set_case_analysis 1 [get_ports scan_en]
+
+# Port electrical environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Chains and idle ports at the functional budgets
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Operations from the vector register file
+set operation_inputs [get_ports {op_* rst_n scan_in*}]
+set_input_delay {*}$main -max 320 $operation_inputs
+set_input_delay {*}$main -min 0 $operation_inputs
+
+# Results and credits to the vector register file
+set result_outputs [get_ports {res_* scan_out*}]
+set_output_delay {*}$main -max 300 $result_outputs
+set_output_delay {*}$main -min 0 $result_outputs
+set_output_delay {*}$main -max 350 [get_ports credit_return]
+set_output_delay {*}$main -min 0 [get_ports credit_return]
+
+# Register ring
+set ring_inputs [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring -max 1600 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 1600 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# Bound the handshake crossings between clk and ring_clk to the functional clk period, 709 ps, in this mode too; their data is held stable by a
+# four-phase request, so only the delay and not the capture edge matters
+set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Bound the wire from the sensor's asynchronous droop alert to its capture stage by the functional clk period
+set_max_delay 709 -ignore_clock_latency -from [get_pins u_sensor/droop_alert]

@@ -1,0 +1,3 @@
+# Database to DEF
+read_db $::env(ODB_FILE)
+write_def $::env(DEF_FILE)

@@ -1,0 +1,3 @@
+# sfu floorplan
+source $::env(FLOW_DIR)/sfu/macros.tcl
+source $::env(FLOW_DIR)/sfu/pins.tcl

@@ -1,0 +1,38 @@
+# Sensor routing keep-out
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set sensor [$block findInst u_sensor]
+set box [$sensor getBBox]
+set halo [expr {round(4.0 * $dbu)}]
+set left [expr {[$box xMin] - $halo}]
+set right [expr {[$box xMax] + $halo}]
+set bottom [expr {[$box yMin] - $halo}]
+set top [expr {[$box yMax] + $halo}]
+
+# Find the corridor over the pin row: the span of the sensor's signal pins, widened by one micron
+set pin_left $right
+set pin_right $left
+set pin_bottom $top
+foreach iterm [$sensor getITerms] {
+  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+  set pin [$iterm getBBox]
+  set pin_left [expr {min($pin_left, [$pin xMin])}]
+  set pin_right [expr {max($pin_right, [$pin xMax])}]
+  set pin_bottom [expr {min($pin_bottom, [$pin yMin])}]
+}
+set corridor_left [expr {$pin_left - $dbu}]
+set corridor_right [expr {$pin_right + $dbu}]
+
+# Block signal routing on M1 to M6 over the sensor and its halo, except the corridor on M4 and M5
+foreach name {M1 M2 M3 M4 M5 M6} {
+  set layer [$tech findLayer $name]
+  if {$name in {M4 M5}} {
+    odb::dbObstruction_create $block $layer $left $bottom $right $pin_bottom
+    odb::dbObstruction_create $block $layer $left $pin_bottom $corridor_left $top
+    odb::dbObstruction_create $block $layer $corridor_right $pin_bottom $right $top
+  } else {
+    odb::dbObstruction_create $block $layer $left $bottom $right $top
+  }
+}
+puts "keepout: sensor halo [expr {($right - $left) / double($dbu)}] x [expr {($top - $bottom) / double($dbu)}] um, corridor [expr {($corridor_right - $corridor_left) / double($dbu)}] um on M4 and M5"

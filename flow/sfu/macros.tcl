@@ -1,0 +1,91 @@
+# Top-level macros: partitions, queue SRAMs and sensor
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set die_middle_x [expr {($core_left + $core_right) / 2}]
+set die_middle_y [expr {($core_bottom + $core_top) / 2}]
+
+# Keep macro origins on a grid common to the sites and the M3, M4 and M5 tracks
+set grid 0.432
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+
+proc instance {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "macros: no instance $name" }
+  return $inst
+}
+
+proc place {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts "macros: [$inst getName] at [format %.3f $x] [format %.3f $y] $orient"
+}
+
+# Regions west to east: west bar, group 0, channel A, group 1, hub, group 2, channel B, group 3, east bar
+set west_bar 38.0
+set channel 8.4
+set hub 56.0
+set group_width [expr {[[[instance $block u_group0] getMaster] getWidth] / double($dbu)}]
+set group_height [expr {[[[instance $block u_group0] getMaster] getHeight] / double($dbu)}]
+set group_y [snap [expr {$die_middle_y - $group_height / 2}] 0.048]
+set x [snap [expr {$core_left + $west_bar}] $grid]
+foreach group {0 1 2 3} gap [list $channel $hub $channel 0] {
+  set inst [instance $block u_group$group]
+  place $inst $x $group_y R0
+  set group_x($group) $x
+  set x [snap [expr {$x + $group_width + $gap}] $grid]
+}
+set hub_left [expr {$group_x(1) + $group_width}]
+set hub_right $group_x(2)
+set east_bar [expr {$core_right - ($group_x(3) + $group_width)}]
+puts "macros: channel A [format %.3f [expr {$group_x(1) - $group_x(0) - $group_width}]] um, hub [format %.3f [expr {$hub_right - $hub_left}]] um, channel B [format %.3f [expr {$group_x(3) - $group_x(2) - $group_width}]] um, east bar [format %.3f $east_bar] um"
+
+# Sensor at the die center, its keep-out inside the hub
+set sensor [instance $block u_sensor]
+set sensor_width [expr {[[$sensor getMaster] getWidth] / double($dbu)}]
+set sensor_height [expr {[[$sensor getMaster] getHeight] / double($dbu)}]
+set sensor_x [snap [expr {$die_middle_x - $sensor_width / 2}] 0.048]
+set sensor_y [snap [expr {$die_middle_y - $sensor_height / 2}] 0.048]
+set halo 4.0
+if {$sensor_x - $halo < $hub_left || $sensor_x + $sensor_width + $halo > $hub_right} {
+  error "macros: the sensor keep-out leaves the hub"
+}
+place $sensor $sensor_x $sensor_y R0
+
+# Keep cells out of the sensor's halo; the routing keep-out follows after the power grid
+odb::dbBlockage_create $block [expr {round(($sensor_x - $halo) * $dbu)}] [expr {round(($sensor_y - $halo) * $dbu)}] \
+  [expr {round(($sensor_x + $sensor_width + $halo) * $dbu)}] [expr {round(($sensor_y + $sensor_height + $halo) * $dbu)}]
+
+# Queue SRAMs: fields and near groups in two columns in the west bar, far groups in two columns beside the sensor
+set queue_west {}
+set queue_hub {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  if {[string match *u_far* [$inst getName]]} { lappend queue_hub $inst } else { lappend queue_west $inst }
+}
+set queue_west [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queue_west]
+set queue_hub [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queue_hub]
+if {[llength $queue_west] != 9 || [llength $queue_hub] != 8} {
+  error "macros: expected 9 queue SRAMs in the west bar and 8 in the hub, found [llength $queue_west] and [llength $queue_hub]"
+}
+set sram_width [expr {[[[lindex $queue_west 0] getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[[lindex $queue_west 0] getMaster] getHeight] / double($dbu)}]
+
+# Stack a column centred on the die, back to back with its neighbour, pins facing outwards
+proc column {insts x orient middle height} {
+  set y [snap [expr {$middle - [llength $insts] * $height / 2}] 0.048]
+  foreach inst $insts {
+    place $inst $x $y $orient
+    set y [expr {$y + ceil($height / 0.048) * 0.048}]
+  }
+}
+set west_column [snap [expr {$core_left + $west_bar / 2 - $sram_width}] $grid]
+column [lrange $queue_west 0 4] $west_column R0 $die_middle_y $sram_height
+column [lrange $queue_west 5 8] [expr {$west_column + $sram_width}] MY $die_middle_y $sram_height
+set hub_column [snap [expr {$sensor_x + $sensor_width + $halo + 4.8}] $grid]
+column [lrange $queue_hub 0 3] $hub_column R0 $die_middle_y $sram_height
+column [lrange $queue_hub 4 7] [expr {$hub_column + $sram_width}] MY $die_middle_y $sram_height

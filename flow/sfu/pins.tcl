@@ -1,0 +1,79 @@
+# Top-level pins
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_right [expr {[$die xMax] / double($dbu)}]
+set die_top [expr {[$die yMax] / double($dbu)}]
+set middle_x [expr {$die_right / 2}]
+set middle_y [expr {$die_top / 2}]
+
+proc has_port {block name} { expr {[$block findBTerm $name] ne "NULL"} }
+
+# Order the west edge by vector lane, each operand bit beside its result bit, lane 0 at the north
+proc lane_pins {lane} {
+  set pins [list "op_mask\[$lane\]" "res_mask\[$lane\]"]
+  for {set bit 0} {$bit < 32} {incr bit} {
+    set index [expr {32 * $lane + $bit}]
+    lappend pins "op_data\[$index\]" "res_data\[$index\]"
+  }
+  return $pins
+}
+set controls {op_valid res_valid credit_return op_func[1] op_func[0]}
+for {set bit 7} {$bit >= 0} {incr bit -1} { lappend controls "op_tag\[$bit\]" "res_tag\[$bit\]" }
+set west {}
+for {set lane 0} {$lane < 16} {incr lane} { lappend west {*}[lane_pins $lane] }
+lappend west {*}$controls
+for {set lane 16} {$lane < 32} {incr lane} { lappend west {*}[lane_pins $lane] }
+foreach pin $west {
+  if {![has_port $block $pin]} { error "pins: no port $pin" }
+}
+
+# Alternate M4 and M6 at an even pitch over the edge, centred on its middle
+set pitch [expr {floor(($die_top - 4.0) / [llength $west] * 1000) / 1000}]
+set first [expr {$middle_y + ([llength $west] - 1) * $pitch / 2}]
+set index 0
+foreach pin $west {
+  set layer [expr {$index % 2 ? "M6" : "M4"}]
+  set y [expr {$first - $index * $pitch}]
+  place_pin -pin_name $pin -layer $layer -location [list 0 $y] -force_to_die_boundary
+  incr index
+}
+puts "pins: [llength $west] on the west edge at a pitch of $pitch um, on M4 and M6"
+
+# Ring, its clock and reset on the north edge near the east end, on M5
+set ring {ring_clk ring_rst_n ring_in_valid}
+for {set bit 15} {$bit >= 0} {incr bit -1} { lappend ring "ring_in_data\[$bit\]" }
+lappend ring ring_out_valid
+for {set bit 15} {$bit >= 0} {incr bit -1} { lappend ring "ring_out_data\[$bit\]" }
+set ring_pitch 0.480
+set x [expr {$die_right - 8.0 - [llength $ring] * $ring_pitch}]
+foreach pin $ring {
+  place_pin -pin_name $pin -layer M5 -location [list $x $die_top] -force_to_die_boundary
+  set x [expr {$x + $ring_pitch}]
+}
+puts "pins: [llength $ring] ring pins on the north edge near the east end"
+
+# Main clock and reset at the north edge centre, above the hub
+place_pin -pin_name clk -layer M5 -location [list $middle_x $die_top] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle_x + 2.0}] $die_top] -force_to_die_boundary
+
+# Scan on the south edge: each group's chains below its own scan pins, the top's chains under the bars and the hub
+set chains 0
+while {[has_port $block "scan_in\[$chains\]"]} { incr chains }
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {$chain < 32} {
+    set group [instance $block u_group[expr {$chain / 8}]]
+    set inner [$block findBTerm "scan_in\[$chain\]"]
+    set master [$group getMaster]
+    set pin [$master findMTerm "scan_in\[[expr {$chain % 8}]\]"]
+    set x [expr {([[$group getBBox] xMin] + [[lindex [[lindex [$pin getMPins] 0] getGeometry] 0] xMin]) / double($dbu)}]
+  } elseif {$chain < $chains - 1} {
+    set x [expr {4.0 + ($chain - 32) * 4.0}]
+  } else {
+    set x [expr {$die_right - 4.0}]
+  }
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 1.0}] 0] -force_to_die_boundary
+}
+place_pin -pin_name scan_en -layer M5 -location [list $middle_x 0] -force_to_die_boundary
+puts "pins: $chains scan chains on the south edge"
