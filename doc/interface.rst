@@ -95,7 +95,8 @@ The interface has no ready signal. The register file may send an operation
 only while it holds a credit. It holds 64 credits after ``rst_n``, resets its
 count with the same reset, spends one for each ``op_valid`` and gets one back
 for each ``credit_return`` pulse. Operations are accepted in every cycle
-outside reset, including the first cycle after ``rst_n`` ends.
+outside reset. An ``op_valid`` sampled at the same edge that first samples
+``rst_n`` high is accepted.
 
 An operation is *held* from the cycle in which ``op_valid`` is sampled until
 the ``credit_return`` pulse for it. The unit can hold 64 operations. An
@@ -138,8 +139,10 @@ The sensor's ``droop_alert`` output is asynchronous. Any pulse of at least
 50 ps is caught and held by a set-dominant capture stage ahead of a two-stage
 synchronizer, so even pulses shorter than one ``clk`` period stall issue and
 are counted. Issue from the queue stops no later than the fifth ``clk`` edge
-after the alert rises: that edge and later ones load no queue operation into
-the issue register until the stall ends. The stall ends no later than five
+after the alert rises: that edge and later ones load no new queue operation
+into the issue register until the stall ends. With more than one pass, the
+passes of an operation that has started issuing are never split, so they
+complete during the stall. The stall ends no later than five
 ``clk`` edges after the alert falls and its capture has been seen.
 
 While stalled, operations are still accepted into the queue up to its
@@ -289,7 +292,8 @@ Ring registers
      - RO
      - 0x0000
      - ``[0]`` clk_in_reset, ``[1]`` queue_empty, ``[2]`` droop_stalled,
-       ``[3]`` table_write_pending, ``[14:8]`` queue occupancy (0 to 64).
+       ``[3]`` table_write_pending, ``[14:8]`` queue occupancy (0 to 64,
+       held operations including the one in the bypass register).
    * - 0x03
      - ``ERROR``
      - RW1C
