@@ -22,7 +22,9 @@ module lane_group
   logic                table_write_q;
   logic [1:0]          func_q;
   logic [LANES-1:0]    mask_q;
-  logic [32*LANES-1:0] data_q;
+  logic [31:0]         operand_q [LANES];
+  logic [LANES-1:0]    input_clk;
+  logic                output_clk;
   logic [LANES-1:0]    lane_valid;
   logic [31:0]         lane_result [LANES];
 
@@ -34,7 +36,7 @@ module lane_group
     group_rst_n <= rst_n;
   end
 
-  // Input register
+  // Register the slot at the group edge
   always_ff @(posedge clk) begin
     if (!group_rst_n) begin
       valid_q <= 1'b0;
@@ -55,14 +57,19 @@ module lane_group
   // Load only the operands of computed lanes
   // A table-write slot loads every lane, because its word sits in the low lanes.
   for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : gen_input
-    always_ff @(posedge clk) begin
-      if ((in_valid && in_mask[lane_index]) || in_table_write) begin
-        data_q[32*lane_index +: 32] <= in_data[32*lane_index +: 32];
-      end
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((in_valid && in_mask[lane_index]) || in_table_write),
+      .test_enable (scan_en),
+      .gated_clk   (input_clk[lane_index])
+    );
+
+    always_ff @(posedge input_clk[lane_index]) begin
+      operand_q[lane_index] <= in_data[32*lane_index +: 32];
     end
   end
 
-  // Lanes, each gating its own stages
+  // Build the lanes, each gating its own stages
   // The table word, index and select are decoded from the low lanes and
   // broadcast to every lane.
   for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : gen_lane
@@ -73,17 +80,17 @@ module lane_group
       .in_valid        (valid_q),
       .in_enable       (mask_q[lane_index]),
       .in_func         (func_q),
-      .in_operand      (data_q[32*lane_index +: 32]),
+      .in_operand      (operand_q[lane_index]),
       .in_table_write  (table_write_q),
-      .in_table_select (data_q[72]),
-      .in_table_index  (data_q[71:64]),
-      .in_table_data   (data_q[63:0]),
+      .in_table_select (operand_q[2][8]),
+      .in_table_index  (operand_q[2][7:0]),
+      .in_table_data   ({operand_q[1], operand_q[0]}),
       .out_valid       (lane_valid[lane_index]),
       .out_result      (lane_result[lane_index])
     );
   end
 
-  // Output register
+  // Register the results
   // Every lane carries the same valid, so lane 0 stands for all.
   always_ff @(posedge clk) begin
     if (!group_rst_n) begin
@@ -93,11 +100,16 @@ module lane_group
     end
   end
 
-  for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : gen_output
-    always_ff @(posedge clk) begin
-      if (lane_valid[0]) begin
-        out_data[32*lane_index +: 32] <= lane_result[lane_index];
-      end
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (lane_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    for (int lane_index = 0; lane_index < LANES; lane_index++) begin
+      out_data[32*lane_index +: 32] <= lane_result[lane_index];
     end
   end
 

@@ -1,0 +1,75 @@
+// Issue fan-out to the lane groups
+
+module issue_fanout
+  import sfu_pkg::*;
+(
+  // Near issue register (groups 0 and 1)
+  input  logic                  near_valid,
+  input  logic                  near_table_write,
+  input  logic [PASS_WIDTH-1:0] near_pass,
+  input  logic [1:0]            near_func,
+  input  logic [15:0]           near_mask,
+  input  logic [511:0]          near_data,
+
+  // Far issue register (groups 2 and 3)
+  input  logic                  far_valid,
+  input  logic                  far_table_write,
+  input  logic [PASS_WIDTH-1:0] far_pass,
+  input  logic [1:0]            far_func,
+  input  logic [15:0]           far_mask,
+  input  logic [511:0]          far_data,
+
+  output logic [GROUPS-1:0]     group_valid,
+  output logic [GROUPS-1:0]     group_table_write,
+  output logic [1:0]            group_func [GROUPS],
+  output logic [LANES-1:0]      group_mask [GROUPS],
+  output logic [32*LANES-1:0]   group_data [GROUPS]
+);
+
+  logic [PASS_WIDTH-1:0] pass [GROUPS];
+  logic [15:0]           half_mask [GROUPS];
+  logic [511:0]          half_data [GROUPS];
+
+  // Groups 0 and 1 take the near half, groups 2 and 3 the far half
+  // No register stands here. The issue register at edge 3 drives the group
+  // input registers at edge 4 directly, over at most about 180 um.
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+    if (group < 2) begin : gen_near
+      assign group_valid[group] = near_valid;
+      assign group_table_write[group] = near_table_write;
+      assign group_func[group] = near_func;
+      assign pass[group] = near_pass;
+      assign half_mask[group] = near_mask;
+      assign half_data[group] = near_data;
+    end else begin : gen_far
+      assign group_valid[group] = far_valid;
+      assign group_table_write[group] = far_table_write;
+      assign group_func[group] = far_func;
+      assign pass[group] = far_pass;
+      assign half_mask[group] = far_mask;
+      assign half_data[group] = far_data;
+    end
+
+    // Select the vector lanes of the current pass
+    // Group lane j serves vector lane 8 * group + LANES * pass + j. A lane past
+    // the group's eight vector lanes is masked, and its operand is left as in
+    // the first pass to save a mux input.
+    always_comb begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        group_mask[group][lane] = half_mask[group][8 * (group % 2) + lane];
+        group_data[group][32*lane +: 32] = half_data[group][32 * (8 * (group % 2) + lane) +: 32];
+        for (int step = 1; step < PASSES; step++) begin
+          if (pass[group] == PASS_WIDTH'(step)) begin
+            if (step * LANES + lane < 8) begin
+              group_mask[group][lane] = half_mask[group][8 * (group % 2) + step * LANES + lane];
+              group_data[group][32*lane +: 32] = half_data[group][32 * (8 * (group % 2) + step * LANES + lane) +: 32];
+            end else begin
+              group_mask[group][lane] = 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule

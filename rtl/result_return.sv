@@ -1,0 +1,62 @@
+// Result return from the lane groups
+
+module result_return
+  import sfu_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_west_n,
+  input  logic                rst_hub_n,
+  input  logic [GROUPS-1:0]   group_valid,
+  input  logic [32*LANES-1:0] group_data [GROUPS],
+  output logic [GROUPS-1:0]   return_valid,
+  output logic [32*LANES-1:0] return_data [GROUPS]
+);
+
+  logic [GROUPS-1:0]   first_valid;
+  logic [32*LANES-1:0] first_data [GROUPS];
+
+  // Give every group two stages, so that every lane has the same latency
+  // Groups 0 and 1 return through both stages in the west bar. Groups 2 and 3
+  // return through a stage in the hub (edge 14) and one in channel A (edge 15),
+  // each wire under 180 um.
+  for (genvar group = 0; group < GROUPS; group++) begin : gen_group
+    if (group < 2) begin : gen_near
+      return_stage u_west_first (
+        .clk       (clk),
+        .rst_n     (rst_west_n),
+        .in_valid  (group_valid[group]),
+        .in_data   (group_data[group]),
+        .out_valid (first_valid[group]),
+        .out_data  (first_data[group])
+      );
+
+      return_stage u_west_second (
+        .clk       (clk),
+        .rst_n     (rst_west_n),
+        .in_valid  (first_valid[group]),
+        .in_data   (first_data[group]),
+        .out_valid (return_valid[group]),
+        .out_data  (return_data[group])
+      );
+    end else begin : gen_far
+      return_stage u_hub (
+        .clk       (clk),
+        .rst_n     (rst_hub_n),
+        .in_valid  (group_valid[group]),
+        .in_data   (group_data[group]),
+        .out_valid (first_valid[group]),
+        .out_data  (first_data[group])
+      );
+
+      return_stage u_channel_a (
+        .clk       (clk),
+        .rst_n     (rst_hub_n),
+        .in_valid  (first_valid[group]),
+        .in_data   (first_data[group]),
+        .out_valid (return_valid[group]),
+        .out_data  (return_data[group])
+      );
+    end
+  end
+
+endmodule

@@ -1,0 +1,28 @@
+// Result return stage
+
+module return_stage
+  import sfu_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                in_valid,
+  input  logic [32*LANES-1:0] in_data,
+  output logic                out_valid,
+  output logic [32*LANES-1:0] out_data
+);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      out_data <= in_data;
+    end
+  end
+
+endmodule

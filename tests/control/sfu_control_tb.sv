@@ -1,0 +1,573 @@
+// Control unit tests of the top level
+
+`timescale 1ps / 1ps
+
+module sfu_control_tb;
+  import sfu_pkg::*;
+
+  localparam int CLK_HALF = 355;
+  localparam int RING_HALF = 2000;
+  localparam int CREDITS = 64;
+  localparam int LATENCY = 16 + PASSES - 1;
+
+  logic          clk = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          ring_clk = 1'b0;
+  logic          ring_rst_n = 1'b0;
+  logic          op_valid = 1'b0;
+  logic [1023:0] op_data = '0;
+  logic [1:0]    op_func = '0;
+  logic [31:0]   op_mask = '0;
+  logic [7:0]    op_tag = '0;
+  logic          credit_return;
+  logic          res_valid;
+  logic [1023:0] res_data;
+  logic [31:0]   res_mask;
+  logic [7:0]    res_tag;
+  logic          ring_in_valid = 1'b0;
+  logic [15:0]   ring_in_data = '0;
+  logic          ring_out_valid;
+  logic [15:0]   ring_out_data;
+  logic [40:0]   scan_out;
+
+  sfu dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .op_valid       (op_valid),
+    .op_data        (op_data),
+    .op_func        (op_func),
+    .op_mask        (op_mask),
+    .op_tag         (op_tag),
+    .credit_return  (credit_return),
+    .res_valid      (res_valid),
+    .res_data       (res_data),
+    .res_mask       (res_mask),
+    .res_tag        (res_tag),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  always #CLK_HALF clk = ~clk;
+  always #RING_HALF ring_clk = ~ring_clk;
+
+  // Test state
+  string         test_name;
+  int            errors = 0;
+  longint        edge_count = 0;
+  int            credits = CREDITS;
+  int            credit_pulses = 0;
+  bit            stream_on = 1'b0;
+  bit            ignore_credits = 1'b0;
+  int            stream_gap = 0;
+  int            stream_left = 0;
+  int            gap_count = 0;
+  int            sent = 0;
+  int            received = 0;
+  int            blocked_cycles = 0;
+  int            max_occupancy = 0;
+  logic [31:0]   table_word = 32'h0;
+  logic [31:0]   table_previous = 32'h0;
+  int            table_issue_number = -1;
+  int            issued = 0;
+  int            table_issues = 0;
+  int            done_pulses = 0;
+  int            bypass_loads = 0;
+  longint        alert_rise_edge = -1;
+  int            stall_violations = 0;
+  int            latency_min = 1000;
+  int            latency_max = 0;
+  bit            accept_next = 1'b0;
+  bit            reset_seen = 1'b0;
+  bit            reset_previous = 1'b0;
+
+  typedef struct {
+    logic [1023:0] data;
+    logic [1:0]    func;
+    logic [31:0]   mask;
+    logic [7:0]    tag;
+    longint        accept_edge;
+    int            number;
+  } operation_t;
+
+  operation_t    expected [$];
+
+  // Result of the stand-in lane
+  function automatic logic [1023:0] model(input operation_t op, input logic [31:0] word);
+    logic [1023:0] result;
+    for (int lane = 0; lane < 32; lane++)
+      result[32*lane +: 32] = op.mask[lane] ? (op.data[32*lane +: 32] ^ {30'd0, op.func} ^ word) : 32'd0;
+    return result;
+  endfunction
+
+  function automatic logic [1023:0] random_data();
+    logic [1023:0] data;
+    for (int word = 0; word < 32; word++) data[32*word +: 32] = $urandom;
+    return data;
+  endfunction
+
+  // Sample the ports and drive the operation stream at every clk edge
+  always @(posedge clk) begin
+    operation_t op;
+    edge_count++;
+
+    if (rst_n) begin
+      if (credit_return) begin
+        credits++;
+        credit_pulses++;
+      end
+      if (op_valid) begin
+        credits--;
+      end
+    end
+
+    if (credits > CREDITS) begin
+      $display("FAIL credit count %0d above %0d", credits, CREDITS);
+      errors++;
+    end
+
+    // Watch the sequencer
+    if (dut.u_sequencer.issue_new) issued++;
+    if (dut.u_sequencer.issue_table_load) begin
+      table_issues++;
+      table_issue_number = issued;
+    end
+    if (dut.u_sequencer.bypass_load) bypass_loads++;
+    if (dut.command_done && !dut.command_kind) done_pulses++;
+    if (dut.status_queue_occupancy > max_occupancy) max_occupancy = dut.status_queue_occupancy;
+
+    // No queue operation may enter the issue register from the fifth edge after the alert
+    if (alert_rise_edge >= 0 && edge_count >= alert_rise_edge + 5 && dut.u_sequencer.issue_new
+        && dut.u_sequencer.slot_pass == '0) begin
+      stall_violations++;
+    end
+
+    if (!rst_n) issued = sent;
+
+    // Check results in order, once a reset has acted
+    if (reset_previous) begin
+      check(!res_valid && !credit_return, "outputs active in reset");
+    end
+    if (reset_seen && res_valid) begin
+      if (expected.size() == 0) begin
+        $display("FAIL result with tag %h and nothing expected", res_tag);
+        errors++;
+      end else begin
+        logic [31:0] word;
+        int latency;
+        op = expected.pop_front();
+        word = (op.number < table_issue_number || table_issue_number < 0) ? table_previous : table_word;
+        latency = int'(edge_count - op.accept_edge);
+        if (latency < latency_min) latency_min = latency;
+        if (latency > latency_max) latency_max = latency;
+        if (res_tag !== op.tag || res_mask !== op.mask || res_data !== model(op, word)) begin
+          $display("FAIL operation %0d tag %h/%h mask %h/%h data %s", op.number, res_tag, op.tag, res_mask, op.mask,
+                   (res_data === model(op, word)) ? "ok" : "wrong");
+          errors++;
+        end
+        received++;
+      end
+    end
+
+    // Forget everything held at a reset, after the last result before it
+    if (!rst_n) begin
+      credits = CREDITS;
+      expected.delete();
+      reset_seen = 1'b1;
+    end
+    reset_previous = !rst_n;
+
+    // Note operations that the design samples
+    if (op_valid && rst_n && (!ignore_credits || accept_next)) begin
+      op.data = op_data;
+      op.func = op_func;
+      op.mask = op_mask;
+      op.tag = op_tag;
+      op.accept_edge = edge_count;
+      op.number = sent;
+      expected.push_back(op);
+      sent++;
+    end
+
+    // Drive the next operation while a credit is left
+    if (stream_on && stream_left > 0 && gap_count == 0 && (credits > 0 || ignore_credits) && rst_n) begin
+      op_valid <= 1'b1;
+      op_data <= random_data();
+      op_func <= 2'($urandom);
+      op_mask <= ($urandom % 4 == 0) ? 32'hffff_ffff : $urandom;
+      op_tag <= 8'(sent + 1);
+      accept_next = (credits > 0);
+      stream_left--;
+      gap_count = stream_gap;
+    end else begin
+      if (stream_on && stream_left > 0 && credits == 0 && gap_count == 0) blocked_cycles++;
+      if (gap_count > 0) gap_count--;
+      op_valid <= 1'b0;
+    end
+  end
+
+  // The table write is acknowledged only once every lane holds it
+  always @(posedge clk) begin
+    if (dut.command_done && !dut.command_kind) begin
+      if (dut.u_group0.gen_lane[0].u_lane.table_current !== table_word ||
+          dut.u_group3.gen_lane[LANES-1].u_lane.table_current !== table_word) begin
+        $display("FAIL command_done before the lanes hold the table word");
+        errors++;
+      end
+    end
+  end
+
+  // Ring master
+  int          responses = 0;
+  logic [5:0]  response_status;
+  logic [15:0] response_data;
+  bit          response_header = 1'b0;
+
+  // Collect responses as they pass the output
+  always @(posedge ring_clk) begin
+    if (ring_out_valid && response_header) begin
+      response_data = ring_out_data;
+      response_header = 1'b0;
+      responses++;
+    end else if (ring_out_valid && ring_out_data[15]) begin
+      response_status = ring_out_data[13:8];
+      response_header = 1'b1;
+    end else begin
+      response_header = 1'b0;
+    end
+  end
+
+  task automatic ring_access(input logic [1:0] opcode, input logic [7:0] address, input logic [15:0] data,
+                             output logic [5:0] status, output logic [15:0] read_data);
+    int count_before = responses;
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {opcode, 6'd0, address};
+    @(posedge ring_clk);
+    ring_in_data <= data;
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    status = 6'h3f;
+    read_data = 16'hdead;
+    for (int wait_cycles = 0; wait_cycles < 8; wait_cycles++) begin
+      @(posedge ring_clk);
+      if (responses != count_before) begin
+        status = response_status;
+        read_data = response_data;
+        break;
+      end
+    end
+    @(posedge ring_clk);
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data, output logic [5:0] status);
+    logic [15:0] unused;
+    ring_access(2'd1, address, data, status, unused);
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] data);
+    logic [5:0] status;
+    ring_access(2'd0, address, 16'd0, status, data);
+  endtask
+
+  // Load a table word through the ring; the stand-in lane keeps word ^ {select, index}
+  task automatic table_write(input logic [31:0] word, output logic [5:0] status);
+    logic [5:0] step_status;
+    ring_write(8'h04, 16'h0000, step_status);
+    ring_write(8'h05, word[15:0], step_status);
+    ring_write(8'h06, word[31:16], step_status);
+    ring_write(8'h07, 16'h0000, step_status);
+    ring_write(8'h08, 16'h0000, step_status);
+    ring_write(8'h09, 16'h0000, status);
+  endtask
+
+  task automatic wait_command_idle();
+    int limit = 0;
+    while (dut.command_valid || dut.u_ring_registers.command_busy) begin
+      @(posedge clk);
+      limit++;
+      if (limit > 2000) begin
+        $display("FAIL command handshake never idle");
+        errors++;
+        break;
+      end
+    end
+  endtask
+
+  task automatic set_table(input logic [31:0] word);
+    logic [5:0] status;
+    table_previous = table_word;
+    table_word = word;
+    table_issue_number = -1;
+    table_write(word, status);
+    if (status != 0) begin
+      $display("FAIL table write status %h", status);
+      errors++;
+    end
+    wait_command_idle();
+    table_previous = word;
+  endtask
+
+  task automatic reset_all();
+    rst_n <= 1'b0;
+    ring_rst_n <= 1'b0;
+    repeat (40) @(posedge clk);
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    repeat (2) @(posedge ring_clk);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic run_stream(input int count, input int gap);
+    stream_gap = gap;
+    stream_left = count;
+    gap_count = 0;
+    stream_on = 1'b1;
+  endtask
+
+  task automatic drain(input int limit);
+    int cycles = 0;
+    int quiet = 0;
+    while (quiet < LATENCY + 8 && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+      quiet = (stream_left > 0 || expected.size() > 0 || op_valid) ? 0 : quiet + 1;
+    end
+    stream_on = 1'b0;
+    if (expected.size() != 0) begin
+      $display("FAIL %0d results missing", expected.size());
+      errors++;
+    end
+  endtask
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      $display("FAIL %s", message);
+      errors++;
+    end
+  endtask
+
+  task automatic set_alert(input bit level);
+    sensor_stimulus_pkg::droop_level = level;
+  endtask
+
+  // Tests
+  task automatic test_bypass();
+    $display("bypass: sparse operations take the bypass register at %0d cycles", LATENCY);
+    run_stream(30, 25);
+    drain(3000);
+    check(latency_min == LATENCY && latency_max == LATENCY, $sformatf("latency %0d to %0d", latency_min, latency_max));
+    check(bypass_loads == 30, $sformatf("%0d bypass loads for 30 operations", bypass_loads));
+  endtask
+
+  task automatic test_credits();
+    $display("credits: 300 operations back to back from reset");
+    run_stream(300, PASSES - 1);
+    drain(5000);
+    check(blocked_cycles == 0, $sformatf("register file ran out of credits for %0d cycles", blocked_cycles));
+    check(credits == CREDITS, $sformatf("%0d credits after the stream", credits));
+    check(credit_pulses == 300, $sformatf("%0d credit pulses", credit_pulses));
+    check(latency_max == LATENCY, $sformatf("latency %0d to %0d", latency_min, latency_max));
+  endtask
+
+  task automatic test_stall();
+    logic [15:0] count;
+    logic [5:0] status;
+    int fill_cycles;
+    $display("stall: alert with the queue empty");
+    @(posedge clk);
+    #100;
+    set_alert(1'b1);
+    alert_rise_edge = edge_count;
+    run_stream(1, 0);
+    repeat (30) @(posedge clk);
+    check(received == 0 && credits == CREDITS - 1, "operation left the bypass register during the stall");
+    set_alert(1'b0);
+    alert_rise_edge = -1;
+    drain(200);
+    check(credits == CREDITS, "bypassed operation returned no credit after the stall");
+
+    $display("stall: queue fills while stalled, table write still issues");
+    run_stream(200, 0);
+    repeat (20) @(posedge clk);
+    #100;
+    set_alert(1'b1);
+    alert_rise_edge = edge_count;
+    fill_cycles = 0;
+    while (credits > 0 && fill_cycles < 400) begin
+      @(posedge clk);
+      fill_cycles++;
+    end
+    repeat (20) @(posedge clk);
+    check(dut.status_queue_occupancy == 64, $sformatf("occupancy %0d while stalled", dut.status_queue_occupancy));
+    check(dut.status_droop_stalled, "stall not reported");
+    table_previous = table_word;
+    table_word = 32'h0bad_f00d;
+    table_issue_number = -1;
+    table_write(table_word, status);
+    check(status == 0, $sformatf("table write status %h during stall", status));
+    wait_command_idle();
+    check(done_pulses == 2, $sformatf("%0d table writes done during stall", done_pulses));
+    set_alert(1'b0);
+    alert_rise_edge = -1;
+    drain(5000);
+    check(stall_violations == 0, $sformatf("%0d issues after the stall bound", stall_violations));
+    check(credits == CREDITS, $sformatf("%0d credits after the stream", credits));
+    repeat (10) @(posedge ring_clk);
+    ring_read(8'h0C, count);
+    check(count == 16'd2, $sformatf("droop count %0d", count));
+  endtask
+
+  task automatic test_overflow();
+    logic [15:0] value;
+    logic [5:0] status;
+    $display("overflow: an operation beyond 64 held is dropped");
+    set_alert(1'b1);
+    repeat (10) @(posedge clk);
+    run_stream(64, 0);
+    repeat (100) @(posedge clk);
+    check(credits == 0, "credits not spent");
+    ignore_credits = 1'b1;
+    accept_next = 1'b0;
+    run_stream(2, 0);
+    repeat (10) @(posedge clk);
+    ignore_credits = 1'b0;
+    check(dut.status_queue_overflow, "overflow not set");
+    check(dut.status_queue_occupancy == 64, "occupancy not 64");
+    set_alert(1'b0);
+    drain(3000);
+    check(sent == 64 && received == 64, $sformatf("%0d sent, %0d received", sent, received));
+    repeat (30) @(posedge ring_clk);
+    ring_read(8'h03, value);
+    check(value == 16'd1, $sformatf("ERROR reads %h", value));
+    ring_write(8'h03, 16'h0001, status);
+    check(status == 0, "ERROR clear refused");
+    repeat (30) @(posedge ring_clk);
+    ring_read(8'h03, value);
+    check(value == 16'd0, $sformatf("ERROR reads %h after clear", value));
+  endtask
+
+  task automatic test_table();
+    logic [5:0] status;
+    longint valid_edge;
+    longint slot_edge;
+    $display("table: table write takes the next slot ahead of a full queue");
+    set_alert(1'b1);
+    run_stream(40, 0);
+    repeat (80) @(posedge clk);
+    table_previous = table_word;
+    table_word = 32'h1357_9bdf;
+    table_issue_number = -1;
+    fork
+      table_write(table_word, status);
+    join_none
+    wait (dut.command_valid);
+    valid_edge = edge_count;
+    set_alert(1'b0);
+    wait (dut.u_sequencer.issue_table_load);
+    slot_edge = edge_count;
+    check(slot_edge - valid_edge <= 2, $sformatf("table slot %0d edges after the request", slot_edge - valid_edge));
+    check(dut.u_sequencer.queue_count > 30, "queue drained before the table slot");
+    drain(3000);
+    wait_command_idle();
+    check(table_issue_number >= 0 && table_issue_number < 5, $sformatf("table slot after %0d operations", table_issue_number));
+    table_previous = table_word;
+  endtask
+
+  task automatic test_reset();
+    logic [5:0] status;
+    $display("reset: rst_n in each cycle of a table write");
+    for (int offset = 0; offset < 8; offset++) begin
+      int issues_before;
+      table_previous = table_word;
+      table_word = 32'h5000_0000 + offset;
+      table_issue_number = -1;
+      issues_before = table_issues;
+      fork
+        table_write(table_word, status);
+      join_none
+      wait (dut.u_sequencer.issue_table_load);
+      repeat (offset) @(posedge clk);
+      rst_n <= 1'b0;
+      repeat (32) @(posedge clk);
+      rst_n <= 1'b1;
+      wait_command_idle();
+      check(table_issues - issues_before >= ((offset < 4) ? 2 : 1),
+            $sformatf("offset %0d: table slot issued %0d times", offset, table_issues - issues_before));
+      repeat (4) @(posedge clk);
+      table_previous = table_word;
+      run_stream(3, 0);
+      drain(200);
+    end
+
+    $display("reset: operations in the first cycles after rst_n");
+    rst_n <= 1'b0;
+    repeat (32) @(posedge clk);
+    rst_n <= 1'b1;
+    op_valid <= 1'b1;
+    op_data <= random_data();
+    op_func <= 2'd1;
+    op_mask <= 32'hffff_ffff;
+    op_tag <= 8'ha5;
+    @(posedge clk);
+    op_valid <= 1'b1;
+    op_tag <= 8'ha6;
+    @(posedge clk);
+    op_valid <= 1'b0;
+    drain(200);
+    check(received >= 2, "operations at the end of reset were not accepted");
+
+    $display("reset: mid-stream reset loses held operations");
+    run_stream(100, 0);
+    repeat (30) @(posedge clk);
+    rst_n <= 1'b0;
+    stream_on = 1'b0;
+    op_valid <= 1'b0;
+    repeat (32) @(posedge clk);
+    check(!res_valid && !credit_return, "outputs active in reset");
+    rst_n <= 1'b1;
+    repeat (40) @(posedge clk);
+    check(expected.size() == 0 && !res_valid, "result after reset");
+    run_stream(20, 0);
+    drain(500);
+  endtask
+
+  // Fail on a hang
+  initial begin
+    #(400_000_000);
+    $display("FAIL watchdog");
+    $display("TEST FAIL %s", test_name);
+    $finish;
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "credits";
+    $display("%s: LANES %0d, PASSES %0d", test_name, LANES, PASSES);
+    reset_all();
+    set_table(32'h2468_ace0);
+    case (test_name)
+      "bypass": test_bypass();
+      "credits": test_credits();
+      "stall": test_stall();
+      "overflow": test_overflow();
+      "table": test_table();
+      "reset": test_reset();
+      default: begin
+        $display("FAIL unknown test");
+        errors++;
+      end
+    endcase
+    if (errors == 0) $display("TEST PASS %s", test_name);
+    else $display("TEST FAIL %s (%0d errors)", test_name, errors);
+    $finish;
+  end
+
+endmodule
