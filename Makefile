@@ -6,6 +6,7 @@ TOOLS_DIR := $(CURDIR)/tools
 FLOW_SCRIPTS := $(CURDIR)/flow/scripts
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LEVELS := lane_group sfu
 
 include $(TOOLS_DIR)/tools.mk
 
@@ -15,43 +16,135 @@ SRAM_LIBS_lane_group = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DI
 SRAM_LIBS_sfu = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/views/sensor/thermal_droop_sensor_slow.lib
 BLACKBOXES_lane_group =
 BLACKBOXES_sfu = lane_group
-BUILD_DIR = $(CURDIR)/build/$(LEVEL)
-SYNTH_DIR = $(BUILD_DIR)/synth
-FUNC_SDC = $(CURDIR)/constraints/$(LEVEL)_func.sdc
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-# Stock flow on this level's settings
-ORFS_RESULTS = $(BUILD_DIR)/results/asap7/$(LEVEL)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk WORK_HOME=$(BUILD_DIR) NUM_CORES=$(THREADS) \
-	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/$(LEVEL).v $(FLOW_TOOL_VARS) \
+# Partition views, where the top's sign-off configuration reads them
+PARTITION_DIR = $(CURDIR)/build/lane_group/results
+PARTITION_LEF = $(PARTITION_DIR)/lane_group.lef
+PARTITION_GDS = $(PARTITION_DIR)/6_final.gds
+VIEW_CORNERS = slow typical fast
+PARTITION_LIBS = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/lane_group_$(corner).lib)
+CORNER_TAG_slow = WC
+CORNER_TAG_typical = TC
+CORNER_TAG_fast = BC
+
+# Layout inputs of each level besides its own flow folder, the shared scripts and its constraints
+LAYOUT_INPUTS_lane_group =
+LAYOUT_INPUTS_sfu = $(wildcard views/sensor/*.lef views/sensor/*.lib) $(PARTITION_LEF) $(PARTITION_LIBS)
+
+.PHONY: FORCE synth floorplan place cts grt route finish image images abstract early flow-ci \
+	sensor-views clean-stage clean-level
+
+# Write a hash of the files' content, and touch the file only when it changes, so that a stage is
+# redone when what it reads changes and not when a file is merely rewritten
+define content_hash
+	@mkdir -p $(dir $(1))
+	@sha256sum $(sort $(2)) | sed 's|$(CURDIR)/||' > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(notdir $(basename $(1))) changed"; fi
+endef
+
+# Rules of one level: synthesis, the stock flow's stages, a picture and the placed DEF
+define level_rules
+BUILD_$(1) = $(CURDIR)/build/$(1)
+SYNTH_$(1) = $$(BUILD_$(1))/synth
+RESULTS_$(1) = $$(BUILD_$(1))/results/asap7/$(1)/base
+STAMPS_$(1) = $$(BUILD_$(1))/stamps
+ORFS_$(1) = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$(BUILD_$(1)) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$$(SYNTH_$(1))/$(1).v PARTITION_DIR=$(PARTITION_DIR) $(FLOW_TOOL_VARS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* DFFLQ* DFFASRHQN* DHL* DLL* ICG*" \
-	-o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+	-o $$(RESULTS_$(1))/1_2_yosys.v -o $$(RESULTS_$(1))/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route finish image abstract sensor-views clean-stage clean-level
+$$(STAMPS_$(1))/synth.sha: FORCE
+	$$(call content_hash,$$@,$(RTL_FILES) $(CURDIR)/constraints/$(1)_func.sdc $(TOOLS_DIR)/synthesis.tcl \
+		$(TOOLS_DIR)/tools.mk $$(SRAM_LIBS_$(1)))
 
-# Synthesize, then hand the netlist to the flow
-synth: SYNTH_BLACKBOXES = $(BLACKBOXES_$(LEVEL))
-synth:
-	$(call synthesize,$(LEVEL),$(RTL_FILES),$(FUNC_SDC),$(SRAM_LIBS_$(LEVEL)),$(SYNTH_DIR))
-	mkdir -p $(ORFS_RESULTS)
-	cp $(SYNTH_DIR)/$(LEVEL).v $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
-	$(ORFS) do-1_synth
+$$(STAMPS_$(1))/layout.sha: FORCE | $$(filter $(PARTITION_DIR)/%,$$(LAYOUT_INPUTS_$(1)))
+	$$(call content_hash,$$@,$$(wildcard $(CURDIR)/flow/$(1)/*) $$(wildcard $(FLOW_SCRIPTS)/*) \
+		$$(wildcard $(CURDIR)/constraints/$(1)_*.sdc) $$(LAYOUT_INPUTS_$(1)))
 
-# Each stage restarts from the database of the one before
-floorplan place cts grt route finish:
-	$(ORFS) $@
+# Synthesize, then hand the netlist to the flow as its own synthesis result
+$$(STAMPS_$(1))/synth: $$(STAMPS_$(1))/synth.sha
+	$$(call synthesize,$(1),$(RTL_FILES),$(CURDIR)/constraints/$(1)_func.sdc,$$(SRAM_LIBS_$(1)),$$(SYNTH_$(1)),$$(BLACKBOXES_$(1)))
+	rm -rf $$(BUILD_$(1))/results/asap7 $$(BUILD_$(1))/logs/asap7 $$(BUILD_$(1))/reports/asap7 $$(BUILD_$(1))/objects/asap7
+	mkdir -p $$(RESULTS_$(1))
+	cp $$(SYNTH_$(1))/$(1).v $$(RESULTS_$(1))/1_2_yosys.v
+	cp $(CURDIR)/constraints/$(1)_func.sdc $$(RESULTS_$(1))/1_2_yosys.sdc
+	$$(ORFS_$(1)) do-1_synth
+	touch $$@
 
-# Picture of the last database of a stage (STAGE=3_place and so on)
+# Each stage restarts from the database of the one before; new layout inputs redo them all
+$$(STAMPS_$(1))/floorplan: $$(STAMPS_$(1))/synth $$(STAMPS_$(1))/layout.sha
+	cd $$(RESULTS_$(1)) && rm -f 2_* 3_* 4_* 5_* 6_* route.guide
+	$$(ORFS_$(1)) floorplan
+	touch $$@
+
+$$(STAMPS_$(1))/place: $$(STAMPS_$(1))/floorplan
+	$$(ORFS_$(1)) place
+	touch $$@
+
+$$(STAMPS_$(1))/cts: $$(STAMPS_$(1))/place
+	$$(ORFS_$(1)) cts
+	touch $$@
+
+$$(STAMPS_$(1))/grt: $$(STAMPS_$(1))/cts
+	$$(ORFS_$(1)) grt
+	touch $$@
+
+$$(STAMPS_$(1))/route: $$(STAMPS_$(1))/grt
+	$$(ORFS_$(1)) route
+	touch $$@
+
+$$(STAMPS_$(1))/finish: $$(STAMPS_$(1))/route
+	$$(ORFS_$(1)) finish
+	touch $$@
+
+# Placed DEF for the early sign-off run, after scan stitching, so that the SDC finds every scan port
+$$(BUILD_$(1))/early/$(1)_placed.def: $$(STAMPS_$(1))/place
+	$$(call write_def,$$(RESULTS_$(1))/3_place.odb,$$@)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition abstract: LEF, GDS and one timing view a corner, each in a session of its own
+$(PARTITION_LEF): $(STAMPS_lane_group)/finish
+	$(call write_abstract_lef,$(RESULTS_lane_group)/6_final.odb,$@)
+
+$(PARTITION_GDS): $(STAMPS_lane_group)/finish
+	cp $(RESULTS_lane_group)/6_final.gds $@
+
+CORNER_LIBS = $(shell $(ORFS_lane_group) print-$(CORNER_TAG_$(1))_NLDM_LIB_FILES | sed 's/^[A-Z_]*: *//') $(SRAM_LIBS_lane_group)
+$(PARTITION_DIR)/lane_group_%.lib: $(STAMPS_lane_group)/finish
+	$(call write_timing_view,$(RESULTS_lane_group)/6_final.odb,$(RESULTS_lane_group)/6_final.spef,$*,$(call CORNER_LIBS,$*),$(CURDIR)/constraints/lane_group_func.sdc,$(PARTITION_DIR)/lane_group_$*_views.sdc,$@)
+
+abstract: $(PARTITION_LEF) $(PARTITION_GDS) $(PARTITION_LIBS)
+
+# Targets on the level named by LEVEL
+synth floorplan place cts grt route finish: %: $(CURDIR)/build/$(LEVEL)/stamps/%
+
+early: $(CURDIR)/build/$(LEVEL)/early/$(LEVEL)_placed.def
+	@echo "early: $<"
+
+# The flow as CI runs it: the partition through detailed routing and its views, then the top through global routing
+flow-ci: $(STAMPS_lane_group)/route abstract $(STAMPS_sfu)/grt
+	$(MAKE) --no-print-directory images LEVEL=lane_group
+	$(MAKE) --no-print-directory images LEVEL=sfu
+
+# Picture of the last database of a stage (STAGE=3_place and so on), or of every stage reached
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(SRAM_LEFS) $(wildcard $(CURDIR)/views/sensor/*.lef) $(wildcard $(PARTITION_LEF))
 STAGE ?= 3_place
+BUILD_DIR = $(CURDIR)/build/$(LEVEL)
+SYNTH_DIR = $(SYNTH_$(LEVEL))
+FUNC_SDC = $(CURDIR)/constraints/$(LEVEL)_func.sdc
+ORFS_RESULTS = $(RESULTS_$(LEVEL))
 image:
 	$(call write_def,$(ORFS_RESULTS)/$(STAGE).odb,$(BUILD_DIR)/images/$(STAGE).def)
-	$(call layout_image,$(BUILD_DIR)/images/$(STAGE).def,$(BUILD_DIR)/images/$(STAGE).png,$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(wildcard $(CURDIR)/views/sensor/*.lef) $(wildcard $(CURDIR)/build/lane_group/abstract/*.lef))
+	$(call layout_image,$(BUILD_DIR)/images/$(STAGE).def,$(BUILD_DIR)/images/$(STAGE).png,$(IMAGE_LEFS))
 
-# Partition abstract for the top, from the last database of a stage
-ABSTRACT_STAGE ?= 6_final
-abstract:
-	$(call write_abstract,$(ORFS_RESULTS)/$(ABSTRACT_STAGE).odb,$(BUILD_DIR)/abstract/$(LEVEL).lef)
+images:
+	for stage in 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final; do \
+	  if [ -f $(ORFS_RESULTS)/$$stage.odb ]; then $(MAKE) --no-print-directory image LEVEL=$(LEVEL) STAGE=$$stage || exit 1; fi; \
+	done
 
 # Sensor LEF and Liberty from their generator
 sensor-views:
@@ -59,7 +152,10 @@ sensor-views:
 
 # Forget one stage's results, so that the next make runs it again (CLEAN=floorplan, place, cts, ...)
 clean-stage:
-	$(ORFS) clean_$(CLEAN)
+	$(ORFS_$(LEVEL)) clean_$(CLEAN)
+	rm -f $(BUILD_DIR)/stamps/$(CLEAN)
 
 clean-level:
 	rm -rf $(BUILD_DIR)
+
+include $(TOOLS_DIR)/checks.mk

@@ -1,0 +1,3 @@
+# Database to netlist
+read_db $::env(ODB_FILE)
+write_verilog $::env(VERILOG_FILE)

@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# Checks against known-bad inputs
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+root=$PWD
+work=$root/build/checks/faults
+mkdir -p "$work"
+passed=0
+failed=0
+
+make_checks=(make --no-print-directory)
+if ! grep -q 'checks\.mk' Makefile; then make_checks+=(-f Makefile -f tools/checks.mk); fi
+
+# Record one fault: the good run must pass the named line, the bad run must fail it and exit non-zero
+expect_failure() {
+  local name=$1 line=$2 good_log=$3 bad_log=$4 bad_status=$5
+  if ! grep -Eq "PASS $line" "$good_log"; then
+    echo "faults: $name not judged, the good input does not pass '$line' (see $good_log)"
+    failed=$((failed + 1))
+  elif [[ $bad_status -ne 0 ]] && grep -Eq "FAIL $line" "$bad_log"; then
+    echo "faults: $name caught, exit $bad_status: $(grep -E "FAIL $line" "$bad_log" | head -1)"
+    passed=$((passed + 1))
+  else
+    echo "faults: $name MISSED, exit $bad_status (see $bad_log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# Equivalence: one AND gate of the synthesized group turned into an OR
+echo "faults: equivalence"
+"${make_checks[@]}" equivalence LEVEL=lane_group EQUIV_NETLIST=build/checks/lane_group/stages_synthesis/lane_group.v \
+  EQUIV_STAGE=good >"$work/equivalence_good.log" 2>&1
+good_status=$?
+sed '0,/^\([[:space:]]*\)AND2x2_ASAP7_75t_\([A-Z]*\) /s//\1OR2x2_ASAP7_75t_\2 /' \
+  build/checks/lane_group/stages_synthesis/lane_group.v >"$work/lane_group_or_for_and.v"
+"${make_checks[@]}" equivalence LEVEL=lane_group EQUIV_NETLIST="$work/lane_group_or_for_and.v" \
+  EQUIV_STAGE=fault >"$work/equivalence_bad.log" 2>&1
+bad_status=$?
+if [[ $good_status -eq 0 && $bad_status -ne 0 ]] && grep -q "FAIL lane_group, not equivalent" "$work/equivalence_bad.log"; then
+  echo "faults: equivalence caught, exit $bad_status: $(grep -m1 'Found difference for' "$work/equivalence_bad.log" | sed 's/.*\] //')"
+  passed=$((passed + 1))
+else
+  echo "faults: equivalence MISSED or not judged, good exit $good_status, bad exit $bad_status"
+  failed=$((failed + 1))
+fi
+
+# Floorplan: good DEF files from the flow's databases, then one fault in each
+echo "faults: floorplan"
+"${make_checks[@]}" check-floorplan LEVEL=lane_group >"$work/floorplan_lane_group_good.log" 2>&1
+"${make_checks[@]}" check-floorplan LEVEL=sfu >"$work/floorplan_sfu_good.log" 2>&1
+group_def=build/checks/lane_group/3_place.def
+top_def=build/checks/sfu/3_place.def
+for fault in macro_moved:lane_group:"SRAM pin channels" clock_pin_south:lane_group:"pins clock on the west edge" \
+    ring_pin_west:sfu:"ring pins near the east end" wire_over_sensor:sfu:"only sensor nets in the keep-out"; do
+  IFS=: read -r kind level line <<<"$fault"
+  source_def=$group_def
+  [[ $level == sfu ]] && source_def=$top_def
+  if ! python3 tests/faults/bad_def.py "$kind" "$source_def" "$work/${level}_$kind.def"; then
+    echo "faults: $kind not written"
+    failed=$((failed + 1))
+    continue
+  fi
+  "${make_checks[@]}" check-floorplan LEVEL="$level" FLOORPLAN_DEF="$work/${level}_$kind.def" GROUP_DEF="$root/$group_def" \
+    >"$work/floorplan_$kind.log" 2>&1
+  status=$?
+  good_log=$work/floorplan_${level}_good.log
+  if [[ $kind == wire_over_sensor ]]; then
+    # An unrouted top leaves this line unchecked, so the good input must only not fail it
+    if [[ $status -ne 0 ]] && grep -q "FAIL $line" "$work/floorplan_$kind.log" && ! grep -q "FAIL $line" "$good_log"; then
+      echo "faults: $kind caught, exit $status: $(grep "FAIL $line" "$work/floorplan_$kind.log")"
+      passed=$((passed + 1))
+    else
+      echo "faults: $kind MISSED, exit $status"
+      failed=$((failed + 1))
+    fi
+    continue
+  fi
+  expect_failure "$kind" "$line" "$good_log" "$work/floorplan_$kind.log" "$status"
+done
+
+# SLVT share: every RVT cell of the synthesized group made SLVT
+echo "faults: SLVT share"
+"${make_checks[@]}" check-vt-share LEVEL=lane_group VT_SHARE_INPUT=build/checks/lane_group/stages_synthesis/lane_group.v \
+  >"$work/vt_share_good.log" 2>&1
+tests/faults/slvt_heavy.sh build/checks/lane_group/stages_synthesis/lane_group.v "$work/lane_group_slvt.v" >/dev/null
+"${make_checks[@]}" check-vt-share LEVEL=lane_group VT_SHARE_INPUT="$work/lane_group_slvt.v" >"$work/vt_share_bad.log" 2>&1
+expect_failure slvt_heavy "SLVT share" "$work/vt_share_good.log" "$work/vt_share_bad.log" $?
+
+echo "faults: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
