@@ -38,7 +38,7 @@ proc net_of_port {block name} {
 
 proc second_stage {inst} {
   set nets [list [[$inst findITerm QN] getNet]]
-  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set next_nets {}
     foreach net $nets {
       if {$net eq "NULL"} continue
@@ -169,3 +169,6 @@ dict for {domain chains} $domain_chains {
   }
 }
 close $report
+
+# Connect the supply pins of the scan-out buffers
+global_connect
