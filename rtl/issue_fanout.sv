@@ -21,14 +21,14 @@ module issue_fanout
 
   output logic [GROUPS-1:0]     group_valid,
   output logic [GROUPS-1:0]     group_table_write,
-  output logic [1:0]            group_func [GROUPS],
-  output logic [LANES-1:0]      group_mask [GROUPS],
-  output logic [32*LANES-1:0]   group_data [GROUPS]
+  output logic [GROUPS-1:0][1:0]            group_func,
+  output logic [GROUPS-1:0][LANES-1:0]      group_mask,
+  output logic [GROUPS-1:0][32*LANES-1:0]   group_data
 );
 
-  logic [PASS_WIDTH-1:0] pass [GROUPS];
-  logic [15:0]           half_mask [GROUPS];
-  logic [511:0]          half_data [GROUPS];
+  logic [GROUPS-1:0][PASS_WIDTH-1:0] pass;
+  logic [GROUPS-1:0][15:0]           half_mask;
+  logic [GROUPS-1:0][511:0]          half_data;
 
   // Groups 0 and 1 take the near half, groups 2 and 3 the far half
   // No register stands here. The issue register at edge 3 drives the group

@@ -22,11 +22,11 @@ module lane_group
   logic                table_write_q;
   logic [1:0]          func_q;
   logic [LANES-1:0]    mask_q;
-  logic [31:0]         operand_q [LANES];
+  logic [LANES-1:0][31:0] operand_q;
   logic [LANES-1:0]    input_clk;
   logic                output_clk;
   logic [LANES-1:0]    lane_valid;
-  logic [31:0]         lane_result [LANES];
+  logic [LANES-1:0][31:0] lane_result;
 
   // Scan chains are stitched after synthesis
   assign scan_out = '0;

@@ -13,7 +13,7 @@ module port_out
 
   // Return stages
   input  logic [GROUPS-1:0]     return_valid,
-  input  logic [32*LANES-1:0]   return_data [GROUPS],
+  input  logic [GROUPS-1:0][32*LANES-1:0]   return_data,
 
   output logic                  res_valid,
   output logic [1023:0]         res_data,
@@ -25,9 +25,9 @@ module port_out
   localparam int FIELD_STAGES = 12;
   localparam logic [PASS_WIDTH-1:0] LAST_PASS = PASS_WIDTH'(PASSES - 1);
 
-  logic [PASS_WIDTH-1:0] field_pass [FIELD_STAGES];
-  logic [31:0]           field_mask [FIELD_STAGES];
-  logic [7:0]            field_tag [FIELD_STAGES];
+  logic [FIELD_STAGES-1:0][PASS_WIDTH-1:0] field_pass;
+  logic [FIELD_STAGES-1:0][31:0]           field_mask;
+  logic [FIELD_STAGES-1:0][7:0]            field_tag;
   logic [PASS_WIDTH-1:0] arriving_pass;
 
   // Carry the fields at the fixed latency of the groups

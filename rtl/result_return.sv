@@ -7,13 +7,13 @@ module result_return
   input  logic                rst_west_n,
   input  logic                rst_hub_n,
   input  logic [GROUPS-1:0]   group_valid,
-  input  logic [32*LANES-1:0] group_data [GROUPS],
+  input  logic [GROUPS-1:0][32*LANES-1:0] group_data,
   output logic [GROUPS-1:0]   return_valid,
-  output logic [32*LANES-1:0] return_data [GROUPS]
+  output logic [GROUPS-1:0][32*LANES-1:0] return_data
 );
 
   logic [GROUPS-1:0]   first_valid;
-  logic [32*LANES-1:0] first_data [GROUPS];
+  logic [GROUPS-1:0][32*LANES-1:0] first_data;
 
   // Give every group two stages, so that every lane has the same latency
   // Groups 0 and 1 return through both stages in the west bar. Groups 2 and 3

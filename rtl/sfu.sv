@@ -75,13 +75,13 @@ module sfu
   // Lane groups
   logic [GROUPS-1:0]     group_in_valid;
   logic [GROUPS-1:0]     group_in_table_write;
-  logic [1:0]            group_in_func [GROUPS];
-  logic [LANES-1:0]      group_in_mask [GROUPS];
-  logic [32*LANES-1:0]   group_in_data [GROUPS];
+  logic [GROUPS-1:0][1:0]            group_in_func;
+  logic [GROUPS-1:0][LANES-1:0]      group_in_mask;
+  logic [GROUPS-1:0][32*LANES-1:0]   group_in_data;
   logic [GROUPS-1:0]     group_out_valid;
-  logic [32*LANES-1:0]   group_out_data [GROUPS];
+  logic [GROUPS-1:0][32*LANES-1:0]   group_out_data;
   logic [GROUPS-1:0]     return_valid;
-  logic [32*LANES-1:0]   return_data [GROUPS];
+  logic [GROUPS-1:0][32*LANES-1:0]   return_data;
 
   // Ring registers
   logic                  register_read;

@@ -23,15 +23,6 @@ package sfu_pkg;
   localparam int GROUP_SCAN_CHAINS = 8;
 
   // Pass counter width, one bit at least
-  function automatic int counter_width(input int count);
-    int width;
-    width = 1;
-    while ((1 << width) < count) begin
-      width = width + 1;
-    end
-    return width;
-  endfunction
-
-  localparam int PASS_WIDTH = counter_width(PASSES);
+  localparam int PASS_WIDTH = (PASSES > 1) ? $clog2(PASSES) : 1;
 
 endpackage

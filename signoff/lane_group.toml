@@ -1,0 +1,37 @@
+include = "signoff/lane_group.limits.toml"
+design = "designs/lane_group.json"
+
+[files]
+synth = "build/lane_group/synth/lane_group.v"
+def = "build/lane_group/results/6_final.def"
+gds = "build/lane_group/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_group_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_group_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# Partition port budgets, as set in constraints/lane_group_func.sdc
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
