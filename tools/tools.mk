@@ -6,11 +6,11 @@ SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
 VIEWER_EXE ?= openroad
 
-# Synthesis of one level: $(call synthesize,TOP,FILES,SDC,MACRO_LIBS,OUT_DIR)
+# Synthesis of one level: $(call synthesize,TOP,FILES,SDC,MACRO_LIBS,OUT_DIR,BLACKBOXES)
 define synthesize
 	mkdir -p $(5)
 	SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_MACRO_LIBS="$(4)" SYNTH_OUT_DIR=$(5) \
-	SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" NUM_CORES=$(THREADS) LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" SYNTH_BLACKBOXES="$(6)" NUM_CORES=$(THREADS) LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
 	$(SYNTH_EXE) $(TOOLS_DIR)/synthesis.tcl 2>&1 | tee $(5)/synthesis.log
 	grep -q "^synthesis: wrote" $(5)/synthesis.log
 endef
@@ -25,14 +25,28 @@ define layout_image
 	$(VIEWER_EXE) -no_init -exit $(FLOW_SCRIPTS)/save_image.tcl
 endef
 
-# Abstract of a hardened level on the place-and-route tool
-define write_abstract
+# Abstract of a hardened level on the place-and-route tool: $(call write_abstract_lef,ODB,LEF)
+define write_abstract_lef
 	mkdir -p $(dir $(2))
-	ODB_FILE=$(1) LEF_FILE=$(2) $(PNR_EXE) -exit $(FLOW_SCRIPTS)/abstract.tcl
+	ODB_FILE=$(1) LEF_FILE=$(2) $(PNR_EXE) -threads $(THREADS) -exit $(FLOW_SCRIPTS)/abstract.tcl
+	test -s $(2)
+endef
+
+# Timing view of one corner: $(call write_timing_view,ODB,SPEF,CORNER,LIBS,SDC,VIEW_SDC,LIB)
+define write_timing_view
+	mkdir -p $(dir $(7))
+	ODB_FILE=$(1) SPEF_FILE=$(2) VIEW_CORNER=$(3) VIEW_LIBS="$(4)" LEVEL_SDC=$(5) VIEW_SDC=$(6) \
+	VIEW_NAME=$(basename $(notdir $(7))) LIB_FILE=$(7) $(PNR_EXE) -threads $(THREADS) -exit $(FLOW_SCRIPTS)/abstract.tcl
+	test -s $(7)
 endef
 
 # Database to DEF on the place-and-route tool
 define write_def
 	mkdir -p $(dir $(2))
-	ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -exit $(FLOW_SCRIPTS)/write_def.tcl
+	ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -threads $(THREADS) -exit $(FLOW_SCRIPTS)/write_def.tcl
+endef
+
+# A project script on the place-and-route tool: $(call layout_script,SCRIPT,VARIABLES)
+define layout_script
+	$(2) $(PNR_EXE) -threads $(THREADS) -exit $(1)
 endef
