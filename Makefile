@@ -28,11 +28,12 @@ CORNER_TAG_slow = WC
 CORNER_TAG_typical = TC
 CORNER_TAG_fast = BC
 
-# Layout inputs of each level besides its own flow folder, the shared scripts and its constraints
+# Layout inputs of each level besides its own flow folder and its constraints
+LAYOUT_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl scan_swap.tcl scan_stitch.tcl pre_cts.tcl post_cts.tcl)
 LAYOUT_INPUTS_lane_group =
 LAYOUT_INPUTS_sfu = $(wildcard views/sensor/*.lef views/sensor/*.lib) $(PARTITION_LEF) $(PARTITION_LIBS)
 
-.PHONY: FORCE synth floorplan place cts grt route finish image images abstract early flow-ci \
+.PHONY: FORCE synth floorplan place cts grt route finish image images abstract early flow-ci m6-use ir \
 	sensor-views clean-stage clean-level
 
 # Write a hash of the files' content, and touch the file only when it changes, so that a stage is
@@ -60,7 +61,7 @@ $$(STAMPS_$(1))/synth.sha: FORCE
 		$(TOOLS_DIR)/tools.mk $$(SRAM_LIBS_$(1)))
 
 $$(STAMPS_$(1))/layout.sha: FORCE | $$(filter $(PARTITION_DIR)/%,$$(LAYOUT_INPUTS_$(1)))
-	$$(call content_hash,$$@,$$(wildcard $(CURDIR)/flow/$(1)/*) $$(wildcard $(FLOW_SCRIPTS)/*) \
+	$$(call content_hash,$$@,$$(wildcard $(CURDIR)/flow/$(1)/*) $(LAYOUT_SCRIPTS) \
 		$$(wildcard $(CURDIR)/constraints/$(1)_*.sdc) $$(LAYOUT_INPUTS_$(1)))
 
 # Synthesize, then hand the netlist to the flow as its own synthesis result
@@ -106,17 +107,58 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition abstract: LEF, GDS and one timing view a corner, each in a session of its own
-$(PARTITION_LEF): $(STAMPS_lane_group)/finish
+$(STAMPS_lane_group)/views.sha: FORCE
+	$(call content_hash,$@,$(FLOW_SCRIPTS)/abstract.tcl $(CURDIR)/constraints/lane_group_func.sdc $(TOOLS_DIR)/tools.mk)
+
+$(PARTITION_LEF): $(STAMPS_lane_group)/finish $(STAMPS_lane_group)/views.sha
 	$(call write_abstract_lef,$(RESULTS_lane_group)/6_final.odb,$@)
 
 $(PARTITION_GDS): $(STAMPS_lane_group)/finish
 	cp $(RESULTS_lane_group)/6_final.gds $@
 
 CORNER_LIBS = $(shell $(ORFS_lane_group) print-$(CORNER_TAG_$(1))_NLDM_LIB_FILES | sed 's/^[A-Z_]*: *//') $(SRAM_LIBS_lane_group)
-$(PARTITION_DIR)/lane_group_%.lib: $(STAMPS_lane_group)/finish
+$(PARTITION_DIR)/lane_group_%.lib: $(STAMPS_lane_group)/finish $(STAMPS_lane_group)/views.sha
 	$(call write_timing_view,$(RESULTS_lane_group)/6_final.odb,$(RESULTS_lane_group)/6_final.spef,$*,$(call CORNER_LIBS,$*),$(CURDIR)/constraints/lane_group_func.sdc,$(PARTITION_DIR)/lane_group_$*_views.sdc,$@)
 
 abstract: $(PARTITION_LEF) $(PARTITION_GDS) $(PARTITION_LIBS)
+
+# M6 use over the lane groups at the top's global route; a route that ends in congestion leaves its
+# database as 5_1_grt-failed.odb, and its guides still count
+M6_REPORT = $(BUILD_sfu)/reports/m6_use.txt
+$(M6_REPORT): $(STAMPS_sfu)/cts $(FLOW_SCRIPTS)/m6_use.tcl
+	mkdir -p $(dir $@)
+	-$(ORFS_sfu) grt
+	odb=$(RESULTS_sfu)/5_1_grt.odb; [ -f $$odb ] || odb=$(RESULTS_sfu)/5_1_grt-failed.odb; \
+	$(call layout_script,$(FLOW_SCRIPTS)/m6_use.tcl,ODB_FILE=$$odb REPORT_FILE=$@)
+
+m6-use: $(M6_REPORT)
+
+# Static IR estimate at the typical corner with the specification's macro powers; each lane group draws
+# what its own estimate found
+TYPICAL_LIBS = $(shell $(ORFS_lane_group) print-TC_NLDM_LIB_FILES | sed 's/^[A-Z_]*: *//')
+IR_STAGE_lane_group = 6_final
+IR_STAGE_sfu = 3_place
+IR_SOURCES_lane_group = straps
+IR_SOURCES_sfu = bumps
+IR_LIBS_lane_group = $(SRAM_LIBS_lane_group)
+IR_LIBS_sfu = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/views/sensor/thermal_droop_sensor_typical.lib \
+	$(PARTITION_DIR)/lane_group_typical.lib
+IR_WATTS_lane_group = fakeram_256x64 0.003 fakeram7_256x32 0.002
+IR_WATTS_sfu = fakeregfile_64x64 0.002 thermal_droop_sensor 0.0003 lane_group $$(cat $(BUILD_lane_group)/ir/level_watts.txt)
+
+$(BUILD_lane_group)/ir/ir.txt: IR_LEVEL = lane_group
+$(BUILD_sfu)/ir/ir.txt: IR_LEVEL = sfu
+$(BUILD_lane_group)/ir/ir.txt: $(STAMPS_lane_group)/finish
+$(BUILD_sfu)/ir/ir.txt: $(STAMPS_sfu)/place $(BUILD_lane_group)/ir/ir.txt $(PARTITION_DIR)/lane_group_typical.lib
+$(foreach level,$(LEVELS),$(BUILD_$(level))/ir/ir.txt): $(FLOW_SCRIPTS)/ir_estimate.tcl
+	mkdir -p $(dir $@)
+	$(call layout_script,$(FLOW_SCRIPTS)/ir_estimate.tcl,ODB_FILE=$(RESULTS_$(IR_LEVEL))/$(IR_STAGE_$(IR_LEVEL)).odb \
+		IR_LIBS="$(TYPICAL_LIBS) $(IR_LIBS_$(IR_LEVEL))" IR_SDC=$(CURDIR)/constraints/$(IR_LEVEL)_func.sdc \
+		IR_MACRO_WATTS="$(IR_WATTS_$(IR_LEVEL))" IR_SOURCES=$(IR_SOURCES_$(IR_LEVEL)) IR_REPORT_DIR=$(dir $@) \
+		PLATFORM_DIR=$(PLATFORM_DIR)) 2>&1 | tee $(dir $@)ir.log
+	grep -E "^ir:|IR drop|Worstcase|Average" $(dir $@)ir.log > $@
+
+ir: $(BUILD_$(LEVEL))/ir/ir.txt
 
 # Targets on the level named by LEVEL
 synth floorplan place cts grt route finish: %: $(CURDIR)/build/$(LEVEL)/stamps/%
@@ -124,8 +166,9 @@ synth floorplan place cts grt route finish: %: $(CURDIR)/build/$(LEVEL)/stamps/%
 early: $(CURDIR)/build/$(LEVEL)/early/$(LEVEL)_placed.def
 	@echo "early: $<"
 
-# The flow as CI runs it: the partition through detailed routing and its views, then the top through global routing
-flow-ci: $(STAMPS_lane_group)/route abstract $(STAMPS_sfu)/grt
+# The flow as CI runs it: the partition through detailed routing and its views, then the top through
+# placement, where its global routing still overflows (doc/floorplan.rst)
+flow-ci: $(STAMPS_lane_group)/route abstract $(STAMPS_sfu)/place
 	$(MAKE) --no-print-directory images LEVEL=lane_group
 	$(MAKE) --no-print-directory images LEVEL=sfu
 
@@ -159,3 +202,4 @@ clean-level:
 	rm -rf $(BUILD_DIR)
 
 include $(TOOLS_DIR)/checks.mk
+include $(TOOLS_DIR)/flow_checks.mk

@@ -30,23 +30,25 @@ set main [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Operations from the vector register file
-set operation_inputs [get_ports {op_* rst_n scan_in*}]
+set clk_chains {}
+for {set chain 0} {$chain < 40} {incr chain} { lappend clk_chains $chain }
+set operation_inputs [get_ports [concat {op_* rst_n} [lmap chain $clk_chains { format {scan_in[%d]} $chain }]]]
 set_input_delay {*}$main -max 320 $operation_inputs
 set_input_delay {*}$main -min 0 $operation_inputs
 
 # Results and credits to the vector register file
-set result_outputs [get_ports {res_* scan_out*}]
+set result_outputs [get_ports [concat {res_*} [lmap chain $clk_chains { format {scan_out[%d]} $chain }]]]
 set_output_delay {*}$main -max 300 $result_outputs
 set_output_delay {*}$main -min 0 $result_outputs
 set_output_delay {*}$main -max 350 [get_ports credit_return]
 set_output_delay {*}$main -min 0 [get_ports credit_return]
 
-# Register ring
-set ring_inputs [get_ports {ring_in_* ring_rst_n}]
+# Register ring, and the scan chain of the ring_clk domain (chain 40)
+set ring_inputs [get_ports {ring_in_* ring_rst_n scan_in[40]}]
 set_input_delay {*}$ring -max 1600 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
-set_output_delay {*}$ring -max 1600 [get_ports ring_out_*]
-set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+set_output_delay {*}$ring -max 1600 [get_ports {ring_out_* scan_out[40]}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_* scan_out[40]}]
 
 # Bound the handshake crossings between clk and ring_clk to the functional clk period, 709 ps, in this mode too; their data is held stable by a
 # four-phase request, so only the delay and not the capture edge matters

@@ -59,9 +59,12 @@ Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
    * - ``ring_out_*``
      - ``ring_clk``
      - output 1,600
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
      - ``clk``
      - input 320, output 300
+   * - ``scan_in[40]``, ``scan_out[40]`` (the ``ring_clk`` chain)
+     - ``ring_clk``
+     - input 1,600, output 1,600
 
 The minimum delays are 0. The crossings between ``clk`` and ``ring_clk`` carry
 held data under a four-phase request, so they are bounded by a
@@ -109,8 +112,12 @@ The budgets give the top 400 ps on each side and the group the remaining
 
 The input minimum of 20 ps is the fastest clock-to-output of a top register at
 the fast corner, with no wire. The ports are driven by ``BUFx2_ASAP7_75t_R``
-and loaded with 4 fF, as at the top. The timing views for the top are written
-from these files without the driving cell.
+and loaded with 4 fF, as at the top.
+
+The timing views for the top are written from the functional file without its
+``set_driving_cell`` line, because the model would otherwise count the clock
+port's driver into every arc. The flow writes that copy beside the views
+(``build/lane_group/results/lane_group_CORNER_views.sdc``).
 
 Scan enable
 -----------

@@ -11,7 +11,8 @@ Outline
 -------
 
 Utilization is counted flat: every standard cell and macro of both levels,
-over the core area of the die. The outline is sized for 62%.
+over the core area of the die, on the synthesized netlists. The core is the
+whole die. Macro areas are those of their LEF views.
 
 .. list-table::
    :header-rows: 1
@@ -19,58 +20,96 @@ over the core area of the die. The outline is sized for 62%.
    * - Content
      - Count
      - Area (um2)
+   * - ``lane_group`` standard cells (28,737 a group)
+     - 4
+     - 16,929.3
    * - ``fakeram_256x64`` (16.72 x 42 um)
      - 32
-     - 22,472
+     - 22,471.7
    * - ``fakeram7_256x32`` (8.36 x 42 um)
      - 32
-     - 11,236
+     - 11,235.8
+   * - ``sfu`` standard cells
+     - 21,694
+     - 3,273.0
    * - ``fakeregfile_64x64`` (8.36 x 28 um)
      - 17
-     - 3,979
+     - 3,979.4
    * - Sensor (12 x 16 um)
      - 1
-     - 192
-   * - Lane-group cells, 68,000 a group at 0.145 um2
-     - 272,000
-     - 39,440
-   * - Top cells, 28,000 at 0.145 um2
-     - 28,000
-     - 4,060
+     - 192.0
    * - Total
      -
-     - 81,379
+     - 58,081.2
 
-At 62% this needs 131,260 um2. A rectangle of that area with an aspect ratio
-of 3.5 is 677.8 x 193.7 um. On the row pitch (0.27 um) and the site width
-(0.054 um) the die is 194.4 um high (720 rows) and 680.4 um wide, exactly 3.5
-times the height. The core is the whole die.
+Recompute this table from ``build/lane_group/synth/cell_usage.txt`` and
+``build/sfu/synth/cell_usage.txt`` after each change of the RTL.
 
-The first syntheses differ from the estimate, so the outline is to be sized
-again before the floorplan is frozen:
+At the specification's 62% this content needs 93,679 um2, a die of 572.67 x
+163.62 um. That outline cannot hold the lane groups. The sensor keep-out must
+lie at the die center inside the hub, so the west half of the die must hold
+the west bar, two groups, channel A and the hub's share west of the sensor
+center:
+
+.. code-block:: text
+
+   W / 2 = west bar + 2 x group + channel A + west part of the hub
+         = 44.064 + 2 x group + 5.184 + 11.1
+
+At W = 572.67 um a group may be 113 um wide, and still under 116 um with a
+west bar of 38.4 um. Its four lane pairs take
+4 x (16.72 + 8.36) = 100.32 um of each SRAM row, which leaves four pin
+channels of at most 3.84 um. Such a channel has 106 M3 and 80 M5 tracks
+for the 214 pins of one lane. The global router confirmed the shortfall at that size (200
+nets across an edge of 225 tracks at the flow's layer adjustments, and 3.3% of
+the group above 100%).
+
+The group width is therefore set by its pin channels, and the die follows
+from the group and the west bar. The outline is 621.81 x 177.66 um (658 rows
+of 0.27 um, 11,515 sites of 0.054 um), 3.5 times as long as it is high. It is
+110,471 um2, and the flat utilization at the floorplan is 52.6%. Reaching 62%
+needs either fewer pins per channel (fewer lanes, or SRAMs of another shape)
+or content in the east half that matches the west bar.
+
+Pin channels
+------------
+
+Every pin of the table SRAMs is a 24 x 24 nm M4 shape on the macro's west
+edge (east edge when mirrored). M1 to M4 are blocked over the macro and M5
+runs north and south, so a pin wire leaves on M4 into the channel and turns
+north or south there on M3 or M5 towards the logic band. M5 over the macro is
+free, but a pin reaches it only by a via on its own shape, and all pins of an
+edge share that one track column. The M5 tracks over the macros carry the
+supply straps and group wiring, not the pin wires.
+
+Each channel carries the 214 pins of one lane pair (139 of the main table, 75
+of the offset table), and every one needs its own vertical track where the
+channel opens into the band. The pin wires may take at most three quarters of
+the channel's M3 and M5 tracks, because the straps and the via landings take
+the rest. The floorplan script checks that rule.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Cells
-     - Cell area (um2)
-     - Estimate (cells)
-   * - ``lane_group``
-     - 28,737
-     - 4,061
-     - 68,000
-   * - ``sfu``
-     - 21,683
-     - 3,327
-     - 28,000
+   * - Channel (um)
+     - M3 + M5 tracks
+     - Pin share
+     - Global route of the group
+   * - 3.840
+     - 186
+     - 115%
+     - fails, 3.3% of the die above 100%
+   * - 5.232
+     - 254
+     - 84%
+     - passes, 1.1% of the die above 100% (tightest 123%)
+   * - 6.240
+     - 303
+     - 71%
+     - passes, none above 100% (tightest 99%)
 
-After global routing a group holds 13,548 um2 of cells and macros, or 50% of
-its outline, and the flat utilization is about 47%. At 62% the same content
-needs about 99,500 um2, a die near 590 x 169 um. The tables then leave a logic
-band of about 80 um in each group. Recompute this table from
-``build/lane_group/synth/results.txt`` and ``build/sfu/synth/results.txt``
-after each change of the RTL.
+The group uses 6.24 um channels, so it is 100.32 + 4 x 6.24 = 125.28 um wide,
+a multiple of the 0.432 um grid of the top.
 
 Regions
 -------
@@ -86,65 +125,105 @@ so the operand and result buses taper towards the east end.
      - Width (um)
      - Holds
    * - West bar
-     - 0 to 38.016
-     - 38.016
+     - 0 to 44.064
+     - 44.064
      - Port registers, sequencer, 9 queue SRAMs in two columns
    * - ``u_group0``
-     - 38.016 to 179.064
-     - 141.048
+     - 44.064 to 169.344
+     - 125.280
      - Lanes 0 to 7 of each pass
    * - Channel A
-     - 179.064 to 187.488
-     - 8.424
-     - Repeaters and transport registers
+     - 169.344 to 174.528
+     - 5.184
+     - Return stages of groups 2 and 3, repeaters
    * - ``u_group1``
-     - 187.488 to 328.536
-     - 141.048
+     - 174.528 to 299.808
+     - 125.280
      -
    * - Hub
-     - 328.536 to 384.480
-     - 55.944
-     - Sensor at the die center, 8 queue SRAMs in two columns, sensor control
+     - 299.808 to 360.720
+     - 60.912
+     - Sensor at the die center, 8 queue SRAMs in two columns, far issue
+       registers, ring registers, sensor control
    * - ``u_group2``
-     - 384.480 to 525.528
-     - 141.048
+     - 360.720 to 486.000
+     - 125.280
      -
    * - Channel B
-     - 525.528 to 533.952
-     - 8.424
-     - Repeaters and transport registers
+     - 486.000 to 491.184
+     - 5.184
+     - Repeaters
    * - ``u_group3``
-     - 533.952 to 675.000
-     - 141.048
+     - 491.184 to 616.464
+     - 125.280
      -
    * - East bar
-     - 675.000 to 680.400
-     - 5.400
+     - 616.464 to 621.810
+     - 5.346
      - Ring port buffers and flit registers
 
-The west bar is set first, from the nine queue SRAMs (16.72 um in two columns)
-and a strip of port registers on each side of them. The channels are 8.424 um,
-under the 12 um limit. The four groups then take what is left, 141.048 um each
-(2,612 sites). Group origins lie on a 0.432 um grid, which is a multiple of
-the site width and of the M3, M4 and M5 track pitches, so the groups' pins stay
-on the top's tracks. Groups sit at y = 1.2 um, which leaves 1.2 um at the south
-edge for the scan wires into the groups.
+The west bar is set first. Its nine queue SRAMs stand in two columns (16.72
+um, five and four macros high), with about 2,440 um2 of port, sequencer,
+queue and return registers and their logic beside them. The port input
+registers also need hold buffers, because the operand inputs have a minimum
+delay of 0 (about 4,900 buffers, 430 um2). At 38.4 um the bar was 57% full
+before port buffers and repair, and hold repair could not place its buffers
+there (RSZ-9481, rows packed). At 44.064 um the same content fills about 59%
+of the bar after repair. The channels are 5.184 um,
+under the 12 um limit. Groups 0 and 1 stand from the west bar, groups 3 and 2
+from the east bar, and the hub takes what is left. Group origins lie on a
+0.432 um grid, a multiple of the site width and of the M3, M4 and M5 track
+pitches, so the groups' pins stay on the top's tracks. Groups sit at
+y = 2.976 um, centred in the die height.
 
-The hub width follows from the west bar, because the sensor keep-out must lie
-at the die center inside the hub. The die center is at x = 340.2 um. The
-sensor (12 x 16 um) is placed at (334.224, 89.184), on the M4 and M5 track
-grid, and its keep-out with the 4 um halo spans x = 330.2 to 350.2 um, inside
-the hub by 1.7 um on its west side. The hub's eight SRAMs stand in two columns
-east of the keep-out, back to back, with their pins facing the sensor side and
-group 2.
+The die center is at x = 310.905 um. The sensor keep-out (20 x 24 um) spans
+x = 300.9 to 320.9 um, inside the hub with 1.1 um to spare on its west side.
+The hub is wider east of the sensor, because the west bar is wider than the
+east bar. That part holds the eight hub SRAMs in two columns, back to back,
+with their pins facing the sensor side and group 2.
+
+The top's cells are held in their strips by placement regions during global
+placement (``flow/sfu/fences.tcl``). The script finds each unit's registers
+and macros by their hierarchical names, and gives each unnamed gate the strip
+of its neighbours where they all agree, or else the strip of most of them.
+Every cell must have a strip, because the placer keeps a cell that belongs to
+no region out of all regions, and the strips cover the top's whole free
+area. For the same reason the ports are buffered only after global placement,
+and the regions are removed before repair (``flow/sfu/post_global_place.tcl``),
+since tree and repair buffers join no region. The hard groups then keep most
+cells in their strip, but repair and legalization still move some, for
+example 112 of the 514 return registers of channel A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Strip
+   * - ``u_port_in``, ``u_port_out``, ``u_sequencer`` (but its far issue
+       registers), ``u_queue`` (but ``u_far`` and the far fields),
+       ``u_droop_capture``, the west return stages of groups 0 and 1,
+       ``u_reset``, and the command crossing and stall-enable synchronizer of
+       ``u_ring_registers``
+     - West bar
+   * - ``u_return`` stages ``u_channel_a``
+     - Channel A
+   * - ``u_queue.u_far``, ``u_queue.far_*``, ``u_sequencer.far_*``,
+       ``u_return`` stages ``u_hub``, the rest of ``u_ring_registers``,
+       ``u_sensor_control``
+     - Hub
+   * - ``u_ring_node``
+     - East bar
+   * - ``u_fanout`` and other unnamed gates
+     - the strip of their neighbours
 
 Lane group
 ----------
 
-A group is 141.048 x 191.970 um (711 rows). Its sixteen table SRAMs stand in
-two rows, along the north and south edges. Each lane has one main table and
-one offset table, placed as a pair with their pin edges facing each other
-across a pin channel that opens into the lane logic between the rows.
+A group is 125.28 x 171.72 um (636 rows), 58.8% full with its macros at
+synthesis. Its sixteen table SRAMs stand in two rows, along the north and
+south edges. Each lane has one main table and one offset table, placed as a
+pair with their pin edges facing each other across a pin channel that opens
+into the lane logic between the rows.
 
 .. list-table::
    :header-rows: 1
@@ -162,21 +241,26 @@ across a pin channel that opens into the lane logic between the rows.
 The mirrored orientations in the north row put the SRAMs' control pins next to
 the logic band in both rows. Lane 0's pins are at the north end of the west
 edge and lane 7's at the south end, so the south row runs in the reverse
-order to keep each lane's tables close to its pins.
+order to keep each lane's tables close to its pins. The rows end flush with
+both core edges. The row halo of 5.4 um is larger than half a channel, so no
+rows are left in the channels. That keeps out short rows without taps, and
+leaves the channels to the SRAM wiring.
 
-Four pairs take 4 x (16.72 + 8.36) = 100.32 um of a row. The remaining 40.73 um
-give four pin channels of 10.176 um (on the M5 track pitch), and the rows end
-flush with both core edges. Each channel carries the 214 pins of one lane
-pair (139 of the main table, 75 of the offset table). It has 282 M3 and 212
-M5 tracks, of which the power straps take about 28, so the pins use about 46%
-of the vertical tracks. The row halo of 5.4 um is larger than half a channel,
-so no rows are left in the channels. That keeps out short rows without taps,
-and leaves the channels to the SRAM wiring.
+The logic band between the rows is 83.6 um high after the 2 um row halo, or
+10,470 um2. The synthesized cells fill 40% of it.
 
-The logic band between the rows is 103.9 um high after the 2 um row halo, or
-14,650 um2. The planned 9,860 um2 of cells would fill it to 67%. The
-synthesized RTL fills it to 35% after global routing, with the lanes drawn
-towards their tables in the two rows.
+The SRAMs hang on the register tree. Their clock pins are detached before the
+tree is built (``flow/scripts/pre_cts.tcl``), so that no macro tree of their
+own clocks them apart from the registers. After the tree each pin gets a
+buffer of its own, a copy of the nearest ungated leaf buffer, driven from that
+leaf buffer's input net (``flow/scripts/post_cts.tcl``). The SRAM is then one
+buffer deep like the registers beside it. Hanging the pins on the leaf nets
+themselves loaded those leaves with the macro pin and 30 to 60 um of wire, and
+the registers on them were clocked up to 510 ps after the clock pin (WNS
+-96 ps after routing, 6,378 hold buffers). With the own buffers the latest
+register is clocked at 272 ps, the routed WNS is +15 ps, and 4,347 hold
+buffers remain. The queue SRAMs of
+the top are treated the same way.
 
 Pins
 ----
@@ -185,18 +269,108 @@ The group's data pins stand on the west edge on M4, ordered by lane from north
 to south. For each lane, ``in_mask`` comes first, then each operand bit beside
 its result bit (``in_data[32k+i]``, ``out_data[32k+i]``). The control pins
 and ``clk`` are between lanes 3 and 4, with ``clk`` at mid-height. The 527
-pins use every fourth M4 track (0.192 um) and span y = 45.5 to 146.5 um,
-inside the logic band. The scan pins are on M3 at the south edge, inside the
-south row's pin channels, two chains to a channel.
+pins use every second M4 track (0.096 um) and span 50.5 um around mid-height,
+inside the logic band. The 17 scan pins use the same M4 tracks just south of
+the data pins. The top could not reach scan pins on M3 at the group's south
+edge, because the abstract closes M3 over the whole group (DRT-0073).
 
 The top's west edge carries 2,133 pins, ordered by vector lane from north to
 south in the same way, with the operation and result fields between lanes 15
-and 16. They alternate between M4 and M6 at a pitch of 0.089 um, so each layer
-has a pin every 0.178 um. The ring pins are on M5 at the north edge, ending
-8 um from the east end, with ``ring_clk`` and ``ring_rst_n`` among them.
-``clk`` and ``rst_n`` are at the north edge center, above the hub. The scan
-pins of chains 0 to 31 are on M5 at the south edge, under the matching pins of
-their group, and the top's chains 32 to 40 are under the bars.
+and 16. They alternate between M4 and M6 at an even pitch over the edge. The
+ring pins are on M5 at the north edge, ending 8 um from the east end, with
+``ring_clk`` and ``ring_rst_n`` among them. ``clk`` and ``rst_n`` are at the
+north edge center, above the hub. The scan pins of chains 0 to 31 are on M5
+at the south edge, in the strip just west of their group, and the top's
+chains 32 to 39 are under the west bar and chain 40 under the east bar.
+
+Routing over the groups
+-----------------------
+
+M1 to M5 are closed over a group, so the top crosses it east to west on M6
+alone. The group is 171.72 um high, which gives 2,683 M6 tracks at 0.064 um.
+The top's M6 straps are 0.16 um wide on an 8.64 um pitch and take 160 of
+them. The first top grid used 0.288 um straps on a 4.32 um pitch, which took
+480 tracks. The global router counts the nets that cross each group's middle
+on M6 (``make m6-use``, ``build/sfu/reports/m6_use.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Nets on M6
+     - Free tracks
+     - Use
+   * - ``u_group0``
+     - 2,049
+     - 2,523
+     - 81%
+   * - ``u_group1``
+     - 1,358
+     - 2,523
+     - 54%
+   * - ``u_group2``
+     - 621
+     - 2,523
+     - 25%
+   * - ``u_group3``
+     - 91
+     - 2,523
+     - 4%
+
+Group 0 carries the operands and results of groups 1 to 3, the far half of
+the port data and the far results on their way to the west bar. Its crossing
+nets were 1,763 at the clock tree, and repair buffers split more of them
+before routing. The global router gives M6 and M7 an adjustment of 0.05 and
+M2 to M5 one of 0.15 (``flow/sfu/fastroute.tcl``).
+
+The slivers above and below the groups (2.98 um) carry no rows. With rows
+there, repair and hold buffers filled them (5,561 cells), and global routing
+overflowed in them under group 0.
+
+Static IR estimate
+------------------
+
+``make ir`` loads the specification's macro powers (3 mW a ``fakeram_256x64``,
+2 mW a ``fakeram7_256x32`` and a ``fakeregfile_64x64``, 0.3 mW for the
+sensor) and the cells at an activity of 0.1, at the typical corner. A group
+is fed over its M5 straps. The top is fed from a bump array, 50 um apart for
+each rail with 16 um pads, and each group instance draws what its own
+estimate found (40.0 mW of SRAMs and 20.3 mW of cells). These figures rest on
+the typical-only SRAM views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and place
+     - VDD drop (mV)
+     - VSS rise (mV)
+     - Share of 0.7 V
+     - Limit
+   * - ``lane_group``, worst
+     - 2.0
+     - 2.0
+     - 0.29%
+     - 0.4%
+   * - ``sfu``, hub SRAMs (worst outside the groups)
+     - 9.8
+     -
+     - 1.4%
+     - 1.6%
+   * - ``sfu``, group instances
+     - 25.6
+     - 27.6
+     - 3.9%
+     - 1.6%
+   * - ``sfu``, sensor supply pins
+     - 4.7
+     - 2.8
+     - 0.67%
+     - 1%
+
+The analysis does not join the groups' M5 pins to the top's straps
+(PSM-9101) and draws each group's 60 mW at one point inside it. The group
+figures at the top therefore overstate the drop, and the grid must be judged
+again with the groups' own grids in the analysis.
 
 Sensor keep-out
 ---------------
@@ -231,8 +405,8 @@ Power grid
      - Group supply pins; top straps over its own cells and SRAMs
    * - M6
      - top
-     - 0.288
-     - 4.32
+     - 0.160
+     - 8.64
      - Straps to the groups' and the sensor's M5 pins
    * - M7
      - top

@@ -23,8 +23,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/parasitics.tcl
 
 # Floorplan: outline from doc/floorplan.rst, SRAM rows, pins and scan flops
-export DIE_AREA = 0 0 141.048 191.970
-export CORE_AREA = 0 0 141.048 191.970
+export DIE_AREA = 0 0 125.280 171.720
+export CORE_AREA = 0 0 125.280 171.720
 export FOOTPRINT_TCL = $(FLOW_DIR)/lane_group/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -42,7 +42,10 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 
-# Clock tree and repair against the budgets after it
+# Clock tree: SRAMs on the register tree, repair against the budgets after it
+export SRAM_MASTERS = fakeram_256x64 fakeram7_256x32
+export TREE_CLOCK_PORT = clk
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -25,15 +25,25 @@ if {[llength $lanes] != 8 || [lsort -integer [dict keys $offsets]] ne $lanes} {
   error "macros: expected one $main_master and one $offset_master for each of 8 lanes, found lanes {$lanes}"
 }
 
-# Size the pin channels from what the rows leave
+# Size the pin channels from what the rows leave, and count their vertical tracks
 set main_width [expr {[[[dict get $mains 0] getMaster] getWidth] / double($dbu)}]
 set offset_width [expr {[[[dict get $offsets 0] getMaster] getWidth] / double($dbu)}]
 set table_height [expr {[[[dict get $mains 0] getMaster] getHeight] / double($dbu)}]
 set track 0.048
 set channel [expr {floor(($core_right - $core_left - 4 * ($main_width + $offset_width)) / 4 / $track) * $track}]
-puts "macros: SRAM pin channels [format %.3f $channel] um wide"
-if {$channel < 6 || $channel > 12} {
-  error "macros: channel of $channel um is outside 6 to 12 um"
+set pins 0
+foreach inst [list [dict get $mains 0] [dict get $offsets 0]] {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} { incr pins }
+  }
+}
+set channel_tracks [expr {int($channel / 0.036) + int($channel / 0.048)}]
+puts "macros: SRAM pin channels [format %.3f $channel] um wide, $channel_tracks M3 and M5 tracks for $pins pins of a lane"
+
+# Keep the pin wires to three quarters of the channel's vertical tracks, since they cannot turn onto the
+# free M5 tracks over the macros; doc/floorplan.rst derives the width
+if {4 * $pins > 3 * $channel_tracks} {
+  error "macros: channel of $channel um has $channel_tracks vertical tracks for $pins pins"
 }
 
 # Put the M4 pins of every row on M4 tracks

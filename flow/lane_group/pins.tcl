@@ -19,8 +19,8 @@ foreach lane {0 1 2 3} { lappend west {*}[lane_pins $lane] }
 lappend west in_valid in_table_write {in_func[1]} clk {in_func[0]} rst_n out_valid
 foreach lane {4 5 6 7} { lappend west {*}[lane_pins $lane] }
 
-# Spread them on every fourth M4 track, centred on the clock pin
-set pitch [expr {4 * 0.048}]
+# Spread them on every second M4 track, centred on the clock pin, so that they stay inside the logic band
+set pitch [expr {2 * 0.048}]
 set clock_index [lsearch -exact $west clk]
 set index 0
 foreach pin $west {
@@ -30,24 +30,14 @@ foreach pin $west {
 }
 puts "pins: [llength $west] on the west edge from y [format %.2f [expr {$middle - ([llength $west] - 1 - $clock_index) * $pitch}]] to [format %.2f [expr {$middle + $clock_index * $pitch}]]"
 
-# Put the scan pins on M3 at the south edge, in the SRAM pin channels of the south row
-set gaps {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-  set box [$inst getBBox]
-  if {[$box yMin] > [$die yMax] / 2} continue
-  lappend gaps [expr {[$box xMin] / double($dbu)}]
+# Put the scan pins on the same M4 tracks just south of the data pins; the top reaches pins on M3 at the
+# south edge through no access point, because the abstract closes M3 over the whole group
+set scan_pins {}
+for {set chain 0} {$chain < 8} {incr chain} { lappend scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]" }
+lappend scan_pins scan_en
+set y [expr {$middle - ([llength $west] - 1 - $clock_index) * $pitch - 4 * $pitch}]
+foreach pin $scan_pins {
+  place_pin -pin_name $pin -layer M4 -location [list 0 $y] -pin_size {0.240 0.024} -force_to_die_boundary
+  set y [expr {$y - 2 * $pitch}]
 }
-set gaps [lsort -real $gaps]
-if {[llength $gaps] != 4} {
-  error "pins: expected 4 south-row channels, found [llength $gaps]"
-}
-set chains 8
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set channel_east [lindex $gaps [expr {$chain / 2}]]
-  set x [expr {$channel_east - 1.5 - 2.5 * ($chain % 2) - 0.5}]
-  place_pin -pin_name "scan_in\[$chain\]" -layer M3 -location [list $x 0] -pin_size {0.024 0.240} -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M3 -location [list [expr {$x - 1.0}] 0] -pin_size {0.024 0.240} -force_to_die_boundary
-}
-place_pin -pin_name scan_en -layer M3 -location [list [expr {[lindex $gaps 0] - 7.0}] 0] -pin_size {0.024 0.240} -force_to_die_boundary
-puts "pins: scan pins in the south-row channels"
+puts "pins: [llength $scan_pins] scan pins on the west edge down to y [format %.2f [expr {$y + 2 * $pitch}]]"

@@ -26,23 +26,26 @@ proc place {inst x y orient} {
 }
 
 # Regions west to east: west bar, group 0, channel A, group 1, hub, group 2, channel B, group 3, east bar
-set west_bar 38.0
-set channel 8.4
-set hub 56.0
+# Groups 0 and 1 stand from the west bar, groups 3 and 2 from the east bar, and the hub takes the rest.
+set west_bar 44.064
+set east_bar 5.184
+set channel 5.184
 set group_width [expr {[[[instance $block u_group0] getMaster] getWidth] / double($dbu)}]
 set group_height [expr {[[[instance $block u_group0] getMaster] getHeight] / double($dbu)}]
 set group_y [snap [expr {$die_middle_y - $group_height / 2}] 0.048]
-set x [snap [expr {$core_left + $west_bar}] $grid]
-foreach group {0 1 2 3} gap [list $channel $hub $channel 0] {
-  set inst [instance $block u_group$group]
-  place $inst $x $group_y R0
-  set group_x($group) $x
-  set x [snap [expr {$x + $group_width + $gap}] $grid]
+set group_x(0) [snap [expr {$core_left + $west_bar}] $grid]
+set group_x(1) [snap [expr {$group_x(0) + $group_width + $channel}] $grid]
+set group_x(3) [expr {floor(($core_right - $east_bar - $group_width) / $grid) * $grid}]
+set group_x(2) [snap [expr {$group_x(3) - $channel - $group_width}] $grid]
+foreach group {0 1 2 3} {
+  place [instance $block u_group$group] $group_x($group) $group_y R0
 }
 set hub_left [expr {$group_x(1) + $group_width}]
 set hub_right $group_x(2)
-set east_bar [expr {$core_right - ($group_x(3) + $group_width)}]
-puts "macros: channel A [format %.3f [expr {$group_x(1) - $group_x(0) - $group_width}]] um, hub [format %.3f [expr {$hub_right - $hub_left}]] um, channel B [format %.3f [expr {$group_x(3) - $group_x(2) - $group_width}]] um, east bar [format %.3f $east_bar] um"
+puts "macros: west bar [format %.3f [expr {$group_x(0) - $core_left}]] um, channel A [format %.3f [expr {$group_x(1) - $group_x(0) - $group_width}]] um, hub [format %.3f [expr {$hub_right - $hub_left}]] um, channel B [format %.3f [expr {$group_x(3) - $group_x(2) - $group_width}]] um, east bar [format %.3f [expr {$core_right - $group_x(3) - $group_width}]] um"
+foreach gap [list [expr {$group_x(1) - $group_x(0) - $group_width}] [expr {$group_x(3) - $group_x(2) - $group_width}]] {
+  if {$gap > 12.0} { error "macros: channel of $gap um is over 12 um" }
+}
 
 # Sensor at the die center, its keep-out inside the hub
 set sensor [instance $block u_sensor]

@@ -57,23 +57,20 @@ puts "pins: [llength $ring] ring pins on the north edge near the east end"
 place_pin -pin_name clk -layer M5 -location [list $middle_x $die_top] -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle_x + 2.0}] $die_top] -force_to_die_boundary
 
-# Scan on the south edge: each group's chains below its own scan pins, the top's chains under the bars and the hub
+# Scan on the south edge: each group's chains just west of the group, the top's chains under the bars and the hub
 set chains 0
 while {[has_port $block "scan_in\[$chains\]"]} { incr chains }
 for {set chain 0} {$chain < $chains} {incr chain} {
   if {$chain < 32} {
     set group [instance $block u_group[expr {$chain / 8}]]
-    set inner [$block findBTerm "scan_in\[$chain\]"]
-    set master [$group getMaster]
-    set pin [$master findMTerm "scan_in\[[expr {$chain % 8}]\]"]
-    set x [expr {([[$group getBBox] xMin] + [[lindex [[lindex [$pin getMPins] 0] getGeometry] 0] xMin]) / double($dbu)}]
+    set x [expr {[[$group getBBox] xMin] / double($dbu) - 0.288 * (2 * ($chain % 8) + 2)}]
   } elseif {$chain < $chains - 1} {
     set x [expr {4.0 + ($chain - 32) * 4.0}]
   } else {
     set x [expr {$die_right - 4.0}]
   }
   place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0] -force_to_die_boundary
-  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 1.0}] 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.288}] 0] -force_to_die_boundary
 }
 place_pin -pin_name scan_en -layer M5 -location [list $middle_x 0] -force_to_die_boundary
 puts "pins: $chains scan chains on the south edge"

@@ -1,0 +1,118 @@
+# Placement regions of the top
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Find the strips between the groups
+set groups [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+  [lmap name {u_group0 u_group1 u_group2 u_group3} { $block findInst $name }]]
+if {"NULL" in $groups} { error "fences: a lane group is missing" }
+set edges [list [$core xMin]]
+foreach group $groups { lappend edges [[$group getBBox] xMin] [[$group getBBox] xMax] }
+lappend edges [$core xMax]
+set strips [dict create \
+  west [lrange $edges 0 1] channel_a [lrange $edges 2 3] hub [lrange $edges 4 5] \
+  channel_b [lrange $edges 6 7] east [lrange $edges 8 9]]
+
+# Map each unit's registers and macros to its strip, from the RTL hierarchy; the first match wins
+# The far issue valid, pass and fields sit in the hub beside the far operands, because they drive groups 2 and 3.
+# The command crossing and the stall-enable synchronizer sit beside the sequencer, which decodes their clk-side
+# outputs in the same cycle, and the reset copies beside their main users.
+set units {
+  {^u_reset\.}                                 west
+  {^u_ring_registers\.u_command_crossing\.}    west
+  {^u_ring_registers\.u_stall_enable_sync\.}   west
+  {^u_sequencer\.far_}                         hub
+  {^u_sequencer\.}                             west
+  {^u_queue\.u_far\.}                          hub
+  {^u_queue\.far_}                             hub
+  {^u_queue\.}                                 west
+  {^u_port_in\.}                               west
+  {^u_port_out\.}                              west
+  {^u_droop_capture\.}                         west
+  {^u_return\.gen_group\\?\[[01]\\?\]\.}       west
+  {^u_return\..*\.u_hub\.}                     hub
+  {^u_return\..*\.u_channel_a\.}               channel_a
+  {^u_ring_registers\.}                        hub
+  {^u_sensor_control\.}                        hub
+  {^u_ring_node\.}                             east
+}
+set strip_of {}
+set seeds 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach {pattern strip} $units {
+    if {[regexp $pattern $name]} {
+      dict set strip_of $inst $strip
+      incr seeds
+      break
+    }
+  }
+}
+puts "fences: $seeds registers and macros matched by hierarchy"
+
+# Give each unnamed gate the strip of its neighbours, where they all agree, over nets of small fanout
+set neighbours {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL}} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] < 2 || [llength $iterms] > 32} continue
+  set insts [lsort -unique [lmap iterm $iterms { $iterm getInst }]]
+  foreach inst $insts { dict lappend neighbours $inst {*}$insts }
+}
+set open {}
+foreach inst [$block getInsts] {
+  if {[dict exists $strip_of $inst] || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  if {![dict exists $neighbours $inst]} { dict set neighbours $inst {} }
+  lappend open $inst
+}
+for {set round 0} {$round < 16} {incr round} {
+  set found {}
+  foreach inst $open {
+    set seen {}
+    foreach other [dict get $neighbours $inst] {
+      if {[dict exists $strip_of $other]} { dict set seen [dict get $strip_of $other] 1 }
+    }
+    if {[dict size $seen] == 1} { dict set found $inst [lindex [dict keys $seen] 0] }
+  }
+  if {[dict size $found] == 0} break
+  set strip_of [dict merge $strip_of $found]
+  set open [lmap inst $open { expr {[dict exists $found $inst] ? [continue] : $inst} }]
+}
+puts "fences: [expr {[dict size $strip_of] - $seeds}] gates joined their neighbours' strip in $round rounds"
+
+# Give each gate between strips the strip that most of its neighbours are in, and the west bar if none is
+# known, because the placer keeps cells outside every region out of all of them
+set split 0
+foreach inst $open {
+  set votes {}
+  foreach other [dict get $neighbours $inst] {
+    if {[dict exists $strip_of $other]} { dict incr votes [dict get $strip_of $other] }
+  }
+  set best west
+  set best_count 0
+  dict for {strip count} $votes {
+    if {$count > $best_count} { set best $strip; set best_count $count }
+  }
+  dict set strip_of $inst $best
+  incr split
+}
+puts "fences: $split gates between strips went to the strip of most of their neighbours"
+
+# One region per strip over the full core height; they hold global placement only, and go before repair
+# (post_global_place.tcl), since the strips lie between the hard groups and tree and repair buffers join no region
+set members {}
+dict for {inst strip} $strip_of {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  dict lappend members $strip $inst
+}
+dict for {strip span} $strips {
+  if {![dict exists $members $strip]} continue
+  lassign $span left right
+  set region [odb::dbRegion_create $block $strip]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $left [$core yMin] $right [$core yMax]
+  set group [odb::dbGroup_create $region $strip]
+  foreach inst [dict get $members $strip] { $group addInst $inst }
+  puts "fences: $strip from x [format %.3f [expr {$left / double($dbu)}]] to [format %.3f [expr {$right / double($dbu)}]] um, [llength [dict get $members $strip]] cells"
+}
