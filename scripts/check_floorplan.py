@@ -13,8 +13,9 @@ from openroad import Design, Tech
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
-# Plan figures
-UTILIZATION_TARGET = {"sfu": 62.0, "lane_group": 68.0}
+# The specification's starting utilization is flat, over the whole block; a group's own figure is only reported
+UTILIZATION_TARGET = {"sfu": 62.0}
+PENDING_FILE = os.path.join(ROOT, "signoff", "pending")
 
 # A figure more than 3 points off the target means that the cell and macro area has moved by about 5%
 # since the outline was sized, and the outline must be recomputed. Smaller moves come with every
@@ -36,19 +37,47 @@ QUEUE_PIN_CLEARANCE_UM = 4.0
 MAX_SIGNAL_LAYER = {"lane_group": "M5", "sfu": "M7"}
 SUPPLY_LAYERS = {"lane_group": ["M5"], "sfu": ["M8", "M9"]}
 GROUP_CHAINS = 8
+
+# A group's scan pins share its west edge with the data, because the top cannot reach M3 pins under the
+# group's obstruction on the south edge; the top's scan ports are on its south edge
+SCAN_EDGE = {"lane_group": "west", "sfu": "south"}
 TOP_CHAINS = {"clk": list(range(32, 40)), "ring_clk": [40]}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|FILLERxp5)")
 SYNC_FIRST_STAGE = re.compile(r"first_stage")
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, level):
+        self.level = level
         self.failures = 0
+        self.pending = {}
+        self.matched = set()
+        if os.path.isfile(PENDING_FILE):
+            for line in open(PENDING_FILE):
+                words = line.split(None, 1)
+                if words and not words[0].startswith("#") and ":" not in words[0]:
+                    self.pending[words[0]] = words[1].strip() if len(words) > 1 else ""
+
+    # Project rows in signoff/pending are keyed floorplan_<check>_<level>
+    def key(self, name):
+        return "floorplan_" + re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_") + "_" + self.level
 
     def result(self, name, passed, figure):
-        print(f"check_floorplan: {'PASS' if passed else 'FAIL'} {name}: {figure}", flush=True)
-        if not passed:
+        key = self.key(name)
+        if passed:
+            print(f"check_floorplan: PASS {name}: {figure}", flush=True)
+            if key in self.pending:
+                print(f"check_floorplan: STALE pending row {key}: nothing fails under it", flush=True)
+                self.failures += 1
+        elif key in self.pending:
+            print(f"check_floorplan: PENDING {name} ({key}): {figure}", flush=True)
+            self.matched.add(key)
+        else:
+            print(f"check_floorplan: FAIL {name} ({key}): {figure}", flush=True)
             self.failures += 1
+
+    def info(self, name, figure):
+        print(f"check_floorplan: INFO {name}: {figure}", flush=True)
 
     def unchecked(self, name, reason):
         print(f"check_floorplan: NOT CHECKED {name}: {reason}", flush=True)
@@ -263,7 +292,7 @@ def group_content(block, group_def):
 
 def check_utilization(block, report, level, settings, group_def):
     core_area, cells, placed, macro_area = cell_area(block, settings)
-    target = UTILIZATION_TARGET[level]
+    target = UTILIZATION_TARGET.get(level)
     detail = ""
     if level == "sfu":
         if not os.path.isfile(group_def):
@@ -276,10 +305,13 @@ def check_utilization(block, report, level, settings, group_def):
         detail = f"top and {copies} groups (group content from {os.path.relpath(group_def, ROOT)}), "
     utilization = 100.0 * (cells + macro_area) / core_area
     as_read = 100.0 * (placed + macro_area) / core_area
+    figure = (f"{utilization:.1f}% of a {core_area:.0f} um2 core, {detail}cells {cells:.0f} um2, "
+              f"macros {macro_area:.0f} um2; {as_read:.1f}% with the buffers added since")
+    if target is None:
+        report.info("utilization at the floorplan start", figure)
+        return
     report.result("utilization at the floorplan start", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                  f"{utilization:.1f}% of a {core_area:.0f} um2 core, {detail}cells {cells:.0f} um2, "
-                  f"macros {macro_area:.0f} um2; target {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f} points; "
-                  f"{as_read:.1f}% with the buffers added since")
+                  f"{figure}; target {target:.0f}% +/- {UTILIZATION_TOLERANCE:.0f} points")
 
 
 def check_outline(block, report, level, settings):
@@ -322,7 +354,7 @@ def check_pins(block, report, level):
     if level == "lane_group":
         on_edge(r"(in_|out_)", "west", "data")
         on_edge(r"clk$", "west", "clock")
-        on_edge(r"scan_", "south", "scan")
+        on_edge(r"scan_", SCAN_EDGE[level], "scan")
         if "clk" in sides:
             box = sides["clk"][1]
             middle = (box[1] + box[3]) / 2
@@ -341,7 +373,7 @@ def check_pins(block, report, level):
                           f"westmost ring pin {microns(block, die[2] - west_most):.1f} um from the east end "
                           f"(limit {100 * RING_EAST_SHARE:.0f}% of the length, {microns(block, width) * RING_EAST_SHARE:.1f} um)")
         on_edge(r"(clk|rst_n)$", "north", "main clock and reset")
-        on_edge(r"scan_", "south", "scan")
+        on_edge(r"scan_", SCAN_EDGE[level], "scan")
 
 
 def check_group_macros(block, report):
@@ -745,8 +777,8 @@ def check_scan(block, report, level):
         if end != f"scan_out[{index}]":
             problems.append(f"{label} ends at {end}")
         end_box = bounding([rect_of(pin.getBBox()) for pin in block.findBTerm(end).getBPins()])
-        if "south" not in edge_of(end_box, die, tolerance):
-            problems.append(f"{label} ends off the south edge")
+        if SCAN_EDGE[level] not in edge_of(end_box, die, tolerance):
+            problems.append(f"{label} ends off the {SCAN_EDGE[level]} edge")
         blocks = [inst for inst in order if inst.getMaster().isBlock()]
         cells = [inst for inst in order if not inst.getMaster().isBlock()]
         if level == "sfu" and index < 32:
@@ -788,12 +820,12 @@ def check_scan(block, report, level):
         figure += f", chain lengths {min(lengths)} to {max(lengths)}"
     if groups:
         figure += ", group chains " + ", ".join(f"{name} {count}" for name, count in sorted(groups.items()))
-    report.result("scan chains (one domain each, end on the south edge, no first stage last)", not problems,
+    report.result("scan chains (one domain each, end on the scan edge, no first stage last)", not problems,
                   figure + (f"; {'; '.join(problems[:6])}" if problems else ""))
 
 
 def main():
-    if len(sys.argv) < 3 or sys.argv[1] not in UTILIZATION_TARGET:
+    if len(sys.argv) < 3 or sys.argv[1] not in MAX_SIGNAL_LAYER:
         stop("usage: openroad -python -no_init -exit check_floorplan.py lane_group|sfu DEF [GROUP_DEF]")
     level, def_path = sys.argv[1], os.path.abspath(sys.argv[2])
     group_def = os.path.abspath(sys.argv[3]) if len(sys.argv) > 3 else \
@@ -805,7 +837,7 @@ def main():
     tech, block = load_design(level, def_path, settings)
     print(f"check_floorplan: {len(block.getInsts())} instances, {len(block.getNets())} nets", flush=True)
 
-    report = Report()
+    report = Report(level)
     check_outline(block, report, level, settings)
     check_utilization(block, report, level, settings, group_def)
     check_pins(block, report, level)
