@@ -21,6 +21,7 @@
     "rtl/port_in.sv",
     "rtl/port_out.sv",
     "rtl/queue_bank.sv",
+    "rtl/queue_transport.sv",
     "rtl/reset_pipeline.sv",
     "rtl/result_return.sv",
     "rtl/return_stage.sv",

@@ -3,18 +3,18 @@
 module issue_fanout
   import sfu_pkg::*;
 (
-  // Near issue register (groups 0 and 1)
+  // Near issue register (groups 0 and 1), edge 3
   input  logic                  near_valid,
   input  logic                  near_table_write,
-  input  logic [PASS_WIDTH-1:0] near_pass,
+  input  logic [1:0][PASS_WIDTH-1:0] near_pass,
   input  logic [1:0]            near_func,
   input  logic [15:0]           near_mask,
   input  logic [511:0]          near_data,
 
-  // Far issue register (groups 2 and 3)
+  // Far issue register (groups 2 and 3), edge 4
   input  logic                  far_valid,
   input  logic                  far_table_write,
-  input  logic [PASS_WIDTH-1:0] far_pass,
+  input  logic [1:0][PASS_WIDTH-1:0] far_pass,
   input  logic [1:0]            far_func,
   input  logic [15:0]           far_mask,
   input  logic [511:0]          far_data,
@@ -31,21 +31,23 @@ module issue_fanout
   logic [GROUPS-1:0][511:0]          half_data;
 
   // Groups 0 and 1 take the near half, groups 2 and 3 the far half
-  // No register stands here. The issue register at edge 3 drives the group
-  // input registers at edge 4 directly, over at most about 180 um.
+  // No register stands here. Each issue register drives its groups' input
+  // registers directly, over at most about 180 um: the near one (edge 3)
+  // those of groups 0 and 1 at edge 4, the far one in the hub (edge 4) those
+  // of groups 2 and 3 at edge 5.
   for (genvar group = 0; group < GROUPS; group++) begin : gen_group
     if (group < 2) begin : gen_near
       assign group_valid[group] = near_valid;
       assign group_table_write[group] = near_table_write;
       assign group_func[group] = near_func;
-      assign pass[group] = near_pass;
+      assign pass[group] = near_pass[group];
       assign half_mask[group] = near_mask;
       assign half_data[group] = near_data;
     end else begin : gen_far
       assign group_valid[group] = far_valid;
       assign group_table_write[group] = far_table_write;
       assign group_func[group] = far_func;
-      assign pass[group] = far_pass;
+      assign pass[group] = far_pass[group - 2];
       assign half_mask[group] = far_mask;
       assign half_data[group] = far_data;
     end

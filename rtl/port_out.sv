@@ -11,7 +11,7 @@ module port_out
   input  logic [31:0]           issue_mask,
   input  logic [7:0]            issue_tag,
 
-  // Return stages
+  // Return stages, every group at edge 15
   input  logic [GROUPS-1:0]     return_valid,
   input  logic [GROUPS-1:0][32*LANES-1:0]   return_data,
 
@@ -58,6 +58,7 @@ module port_out
   end
 
   // Place each pass's lanes, which come in consecutive cycles
+  // Groups 2 and 3 arrive from the hub's return stage, 300 um in one cycle.
   for (genvar group = 0; group < GROUPS; group++) begin : gen_group
     for (genvar offset = 0; offset < 8; offset++) begin : gen_lane
       always_ff @(posedge clk) begin

@@ -11,10 +11,12 @@ module queue_bank (
   input  logic [5:0]   write_address,
   input  logic         read_enable,
   input  logic [5:0]   read_address,
-  input  logic         bypass_load,
-  input  logic         issue_new,
-  input  logic         issue_from_bypass,
-  input  logic         issue_table_load,
+
+  // Register loads, one copy per 64-bit slice, table load per group
+  input  logic [7:0]   bypass_load,
+  input  logic [7:0]   issue_new,
+  input  logic [7:0]   issue_from_bypass,
+  input  logic [1:0]   issue_table_load,
 
   // Table word, index and select in the low lanes of each group
   input  logic [72:0]  table_word,
@@ -26,42 +28,60 @@ module queue_bank (
   logic [511:0] bypass_data;
   logic [511:0] new_data;
 
-  // Store two vector lanes in each macro
-  for (genvar macro = 0; macro < 8; macro++) begin : gen_macro
+  // Store two vector lanes in each slice's macro
+  // Only bits [72:0] of each group's operands carry a table write, which are
+  // the first slice of the group and nine bits of the second.
+  for (genvar slice = 0; slice < 8; slice++) begin : gen_slice
+    localparam int GROUP = slice / 4;
+    localparam int BASE = 64 * slice;
+
     sram_queue u_sram (
       .clk           (clk),
       .write_enable  (write_enable),
       .write_address (write_address),
-      .write_data    (port_data[64*macro +: 64]),
+      .write_data    (port_data[BASE +: 64]),
       .read_enable   (read_enable),
       .read_address  (read_address),
-      .read_data     (read_data[64*macro +: 64])
+      .read_data     (read_data[BASE +: 64])
     );
-  end
 
-  // Hold an operation that found the queue empty
-  always_ff @(posedge clk) begin
-    if (bypass_load) begin
-      bypass_data <= port_data;
-    end
-  end
-
-  assign new_data = issue_from_bypass ? bypass_data : read_data;
-
-  // Load the issue register
-  // Only bits [72:0] of each group's operands carry a table write.
-  for (genvar group = 0; group < 2; group++) begin : gen_issue
+    // Hold an operation that found the queue empty
     always_ff @(posedge clk) begin
-      if (issue_table_load) begin
-        issue_data[256*group +: 73] <= table_word;
-      end else if (issue_new) begin
-        issue_data[256*group +: 73] <= new_data[256*group +: 73];
+      if (bypass_load[slice]) begin
+        bypass_data[BASE +: 64] <= port_data[BASE +: 64];
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (issue_new) begin
-        issue_data[256*group + 73 +: 183] <= new_data[256*group + 73 +: 183];
+    assign new_data[BASE +: 64] = issue_from_bypass[slice] ? bypass_data[BASE +: 64] : read_data[BASE +: 64];
+
+    // Load the issue register
+    if (slice % 4 == 0) begin : gen_table_low
+      always_ff @(posedge clk) begin
+        if (issue_table_load[GROUP]) begin
+          issue_data[BASE +: 64] <= table_word[63:0];
+        end else if (issue_new[slice]) begin
+          issue_data[BASE +: 64] <= new_data[BASE +: 64];
+        end
+      end
+    end else if (slice % 4 == 1) begin : gen_table_high
+      always_ff @(posedge clk) begin
+        if (issue_table_load[GROUP]) begin
+          issue_data[BASE +: 9] <= table_word[72:64];
+        end else if (issue_new[slice]) begin
+          issue_data[BASE +: 9] <= new_data[BASE +: 9];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (issue_new[slice]) begin
+          issue_data[BASE + 9 +: 55] <= new_data[BASE + 9 +: 55];
+        end
+      end
+    end else begin : gen_operand
+      always_ff @(posedge clk) begin
+        if (issue_new[slice]) begin
+          issue_data[BASE +: 64] <= new_data[BASE +: 64];
+        end
       end
     end
   end

@@ -4,6 +4,7 @@ module reset_pipeline (
   input  logic       clk,
   input  logic       rst_n,
   output logic       rst_sequencer_n,
+  output logic       rst_transport_n,
   output logic       rst_west_n,
   output logic       rst_hub_n,
   output logic [3:0] rst_group_n
@@ -11,11 +12,13 @@ module reset_pipeline (
 
   logic pin_stage;
 
-  // Sample the pin beside the sequencer
-  // The sequencer leaves reset one edge after the pin, in time for an
-  // operation that port_in samples at that edge.
+  // Sample the pin in the west bar
+  // The sequencer and the far transport leave reset one edge after the pin,
+  // in time for an operation that port_in samples at that edge. The
+  // transport has its own copy, which alone carries the wire to the hub.
   always_ff @(posedge clk) begin
     pin_stage <= rst_n;
+    rst_transport_n <= rst_n;
   end
 
   assign rst_sequencer_n = pin_stage;

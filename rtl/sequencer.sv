@@ -10,25 +10,38 @@ module sequencer
   // Port input register
   input  logic                  port_valid,
 
-  // Queue control, same cycle for both halves
+  // Near bank control at the queue edge, also taken by the far transport
   output logic                  write_enable,
   output logic [5:0]            write_address,
   output logic                  read_enable,
   output logic [5:0]            read_address,
-  output logic                  bypass_load,
 
-  // Issue register load, registered for both halves
-  output logic                  issue_new,
-  output logic                  issue_from_bypass,
-  output logic                  issue_table_load,
+  // Bypass register load, one copy per 64-bit slice, the fields and the transport
+  output logic [7:0]            bypass_load,
+  output logic                  field_bypass_load,
+  output logic                  transport_bypass_load,
 
-  // Issue register state, one copy for each half
+  // Issue register load, one copy per 64-bit slice of the near bank
+  output logic [7:0]            issue_new,
+  output logic [7:0]            issue_from_bypass,
+  output logic [1:0]            issue_table_load,
+
+  // Issue register load of the fields
+  output logic                  field_issue_new,
+  output logic                  field_issue_from_bypass,
+
+  // Issue register load for the far transport
+  output logic                  transport_issue_new,
+  output logic                  transport_issue_from_bypass,
+  output logic                  transport_issue_table_load,
+
+  // Issue register state of the near groups, and its copy for the far transport
   output logic                  near_valid,
   output logic                  near_table_write,
-  output logic [PASS_WIDTH-1:0] near_pass,
-  output logic                  far_valid,
-  output logic                  far_table_write,
-  output logic [PASS_WIDTH-1:0] far_pass,
+  output logic [1:0][PASS_WIDTH-1:0] near_pass,
+  output logic                  transport_valid,
+  output logic                  transport_table_write,
+  output logic [PASS_WIDTH-1:0] transport_pass,
 
   output logic                  credit_return,
 
@@ -63,16 +76,21 @@ module sequencer
   logic [5:0]            read_pointer;
   logic                  bypass_valid;
   logic [6:0]            held_count;
+  logic                  bypass_open;
+  logic [7:0]            slice_bypass_open;
+  logic                  field_bypass_open;
+  logic                  transport_bypass_open;
   logic                  command_busy;
   logic                  queue_overflow;
   logic                  droop_previous;
   logic                  droop_rise;
   logic [15:0]           droop_count;
-  logic [2:0]            table_track;
+  logic [4:0]            table_track;
 
   logic                  stall;
   logic                  accept;
   logic                  overflow;
+  logic                  bypass_enter;
   logic                  bypass_leaving;
   logic                  bypass_next;
   logic                  continuing;
@@ -83,6 +101,9 @@ module sequencer
   logic                  issue_bypass;
   logic                  issue_queue;
   logic                  last_pass;
+  logic                  held_full_next;
+  logic                  queue_empty_next;
+  logic                  bypass_open_next;
 
   // Accept or drop the operation in the port register
   // A held count of 64 is bit 6 alone.
@@ -90,11 +111,20 @@ module sequencer
   assign overflow = port_valid && held_count[6];
 
   // Place it in the bypass register when nothing older waits
+  // bypass_open is registered ahead from the next state, so that each load
+  // copy is one gate from port_valid.
+  assign bypass_enter = port_valid && bypass_open;
   assign bypass_leaving = slot_valid && (slot_pass == '0) && slot_bypass;
-  assign bypass_load = accept && (queue_count == '0) && (!bypass_valid || bypass_leaving);
-  assign write_enable = accept && !bypass_load;
+  assign write_enable = accept && !bypass_open;
   assign write_address = write_pointer;
-  assign bypass_next = bypass_load || (bypass_valid && !bypass_leaving);
+  assign bypass_next = bypass_enter || (bypass_valid && !bypass_leaving);
+
+  for (genvar slice = 0; slice < 8; slice++) begin : gen_bypass_load
+    assign bypass_load[slice] = port_valid && slice_bypass_open[slice];
+  end
+
+  assign field_bypass_load = port_valid && field_bypass_open;
+  assign transport_bypass_load = port_valid && transport_bypass_open;
 
   // Choose the next slot
   // Passes of one operation stay together, so neither a table write nor a
@@ -127,11 +157,33 @@ module sequencer
     end
   end
 
-  assign issue_new = slot_valid && (slot_pass == '0);
-  assign issue_from_bypass = slot_bypass;
-  assign issue_table_load = slot_table_write;
+  // Load the issue register controls, one copy for each group of loads
+  // Each copy is the slot's first pass, from the bypass or the queue, or its
+  // table write, registered with the slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_new <= '0;
+      issue_from_bypass <= '0;
+      issue_table_load <= '0;
+      field_issue_new <= 1'b0;
+      field_issue_from_bypass <= 1'b0;
+      transport_issue_new <= 1'b0;
+      transport_issue_from_bypass <= 1'b0;
+      transport_issue_table_load <= 1'b0;
+    end else begin
+      issue_new <= {8{issue_bypass || issue_queue}};
+      issue_from_bypass <= {8{issue_bypass}};
+      issue_table_load <= {2{take_table}};
+      field_issue_new <= issue_bypass || issue_queue;
+      field_issue_from_bypass <= issue_bypass;
+      transport_issue_new <= issue_bypass || issue_queue;
+      transport_issue_from_bypass <= issue_bypass;
+      transport_issue_table_load <= take_table;
+    end
+  end
 
   // Move the queue pointers
+  // The sums are formed ahead and chosen by the late write and read enables.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
@@ -139,29 +191,63 @@ module sequencer
       read_pointer <= '0;
       bypass_valid <= 1'b0;
     end else begin
-      queue_count <= queue_count + {6'd0, write_enable} - {6'd0, issue_queue};
-      write_pointer <= write_pointer + {5'd0, write_enable};
-      read_pointer <= read_pointer + {5'd0, issue_queue};
+      if (write_enable && !issue_queue) begin
+        queue_count <= queue_count + 7'd1;
+      end else if (!write_enable && issue_queue) begin
+        queue_count <= queue_count - 7'd1;
+      end
+      if (write_enable) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+      if (issue_queue) begin
+        read_pointer <= read_pointer + 6'd1;
+      end
       bypass_valid <= bypass_next;
     end
   end
 
-  // Load the issue register state of each half
+  // Open the bypass register for the next edge
+  // It is open while fewer than 64 operations are held, the queue is empty
+  // and the bypass register is free or its operation issues. The slot that
+  // issues from the bypass register next is exactly issue_bypass. The full
+  // and empty terms are decoded from the present counts, not from the sums,
+  // to keep the adders off this path.
+  assign held_full_next = !credit_return && (held_count[6] || (accept && (held_count == 7'd63)));
+  assign queue_empty_next = !write_enable && ((queue_count == '0) || (issue_queue && (queue_count == 7'd1)));
+  assign bypass_open_next = !held_full_next && queue_empty_next && (!bypass_next || issue_bypass);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bypass_open <= 1'b1;
+      slice_bypass_open <= '1;
+      field_bypass_open <= 1'b1;
+      transport_bypass_open <= 1'b1;
+    end else begin
+      bypass_open <= bypass_open_next;
+      slice_bypass_open <= {8{bypass_open_next}};
+      field_bypass_open <= bypass_open_next;
+      transport_bypass_open <= bypass_open_next;
+    end
+  end
+
+  // Load the issue register state
+  // Each near group's pass has its own copy, because at fewer than eight
+  // lanes it selects every operand of the group.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       near_valid <= 1'b0;
       near_table_write <= 1'b0;
       near_pass <= '0;
-      far_valid <= 1'b0;
-      far_table_write <= 1'b0;
-      far_pass <= '0;
+      transport_valid <= 1'b0;
+      transport_table_write <= 1'b0;
+      transport_pass <= '0;
     end else begin
       near_valid <= slot_valid;
       near_table_write <= slot_table_write;
-      near_pass <= slot_pass;
-      far_valid <= slot_valid;
-      far_table_write <= slot_table_write;
-      far_pass <= slot_pass;
+      near_pass <= {2{slot_pass}};
+      transport_valid <= slot_valid;
+      transport_table_write <= slot_table_write;
+      transport_pass <= slot_pass;
     end
   end
 
@@ -195,9 +281,10 @@ module sequencer
 
   // Take each command once
   // A command stays busy until command_valid falls, so that it is taken once.
-  // The table write is done when it reaches the lanes' table-read stage, four
-  // edges after the issue register. A reset before then clears the track and
-  // leaves the request standing, so it issues again.
+  // The table write is done when it reaches the far groups' table-read stage
+  // (edge 8), five edges after the near issue register and one after the
+  // near groups'. A reset before then clears the track and leaves the
+  // request standing, so it issues again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_busy <= 1'b0;
@@ -213,8 +300,8 @@ module sequencer
       table_track <= '0;
       command_done <= 1'b0;
     end else begin
-      table_track <= {table_track[1:0], near_table_write};
-      command_done <= table_track[2] || clear_request;
+      table_track <= {table_track[3:0], slot_table_write};
+      command_done <= table_track[4] || clear_request;
     end
   end
 

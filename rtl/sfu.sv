@@ -36,6 +36,7 @@ module sfu
 
   // Resets
   logic                  rst_sequencer_n;
+  logic                  rst_transport_n;
   logic                  rst_west_n;
   logic                  rst_hub_n;
   logic [GROUPS-1:0]     rst_group_n;
@@ -52,22 +53,32 @@ module sfu
   logic [5:0]            write_address;
   logic                  read_enable;
   logic [5:0]            read_address;
-  logic                  bypass_load;
-  logic                  issue_new;
-  logic                  issue_from_bypass;
-  logic                  issue_table_load;
+  logic [7:0]            bypass_load;
+  logic [7:0]            issue_new;
+  logic [7:0]            issue_from_bypass;
+  logic [1:0]            issue_table_load;
+  logic                  field_bypass_load;
+  logic                  field_issue_new;
+  logic                  field_issue_from_bypass;
+  logic                  transport_bypass_load;
+  logic                  transport_issue_new;
+  logic                  transport_issue_from_bypass;
+  logic                  transport_issue_table_load;
+  logic                  transport_valid;
+  logic                  transport_table_write;
+  logic [PASS_WIDTH-1:0] transport_pass;
 
-  // Issue register
+  // Issue registers, near at edge 3 and far at edge 4
   logic                  near_valid;
   logic                  near_table_write;
-  logic [PASS_WIDTH-1:0] near_pass;
+  logic [1:0][PASS_WIDTH-1:0] near_pass;
   logic [1:0]            near_func;
   logic [31:0]           near_mask;
   logic [7:0]            near_tag;
   logic [511:0]          near_data;
   logic                  far_valid;
   logic                  far_table_write;
-  logic [PASS_WIDTH-1:0] far_pass;
+  logic [1:0][PASS_WIDTH-1:0] far_pass;
   logic [1:0]            far_func;
   logic [15:0]           far_mask;
   logic [511:0]          far_data;
@@ -121,6 +132,7 @@ module sfu
     .clk             (clk),
     .rst_n           (rst_n),
     .rst_sequencer_n (rst_sequencer_n),
+    .rst_transport_n (rst_transport_n),
     .rst_west_n      (rst_west_n),
     .rst_hub_n       (rst_hub_n),
     .rst_group_n     (rst_group_n)
@@ -153,15 +165,22 @@ module sfu
     .read_enable                (read_enable),
     .read_address               (read_address),
     .bypass_load                (bypass_load),
+    .field_bypass_load          (field_bypass_load),
+    .transport_bypass_load      (transport_bypass_load),
     .issue_new                  (issue_new),
     .issue_from_bypass          (issue_from_bypass),
     .issue_table_load           (issue_table_load),
+    .field_issue_new            (field_issue_new),
+    .field_issue_from_bypass    (field_issue_from_bypass),
+    .transport_issue_new        (transport_issue_new),
+    .transport_issue_from_bypass (transport_issue_from_bypass),
+    .transport_issue_table_load (transport_issue_table_load),
     .near_valid                 (near_valid),
     .near_table_write           (near_table_write),
     .near_pass                  (near_pass),
-    .far_valid                  (far_valid),
-    .far_table_write            (far_table_write),
-    .far_pass                   (far_pass),
+    .transport_valid            (transport_valid),
+    .transport_table_write      (transport_table_write),
+    .transport_pass             (transport_pass),
     .credit_return              (credit_return),
     .command_valid              (command_valid),
     .command_kind               (command_kind),
@@ -176,31 +195,45 @@ module sfu
     .status_droop_count         (status_droop_count)
   );
 
-  // Operand queue in the west bar and the hub
+  // Operand queue in the west bar, far half one cycle behind in the hub
   operand_queue u_queue (
-    .clk               (clk),
-    .port_data         (port_data),
-    .port_func         (port_func),
-    .port_mask         (port_mask),
-    .port_tag          (port_tag),
-    .write_enable      (write_enable),
-    .write_address     (write_address),
-    .read_enable       (read_enable),
-    .read_address      (read_address),
-    .bypass_load       (bypass_load),
-    .issue_new         (issue_new),
-    .issue_from_bypass (issue_from_bypass),
-    .issue_table_load  (issue_table_load),
-    .command_select    (command_select),
-    .command_index     (command_index),
-    .command_data      (command_data),
-    .near_func         (near_func),
-    .near_mask         (near_mask),
-    .near_tag          (near_tag),
-    .near_data         (near_data),
-    .far_func          (far_func),
-    .far_mask          (far_mask),
-    .far_data          (far_data)
+    .clk                         (clk),
+    .rst_transport_n             (rst_transport_n),
+    .port_data                   (port_data),
+    .port_func                   (port_func),
+    .port_mask                   (port_mask),
+    .port_tag                    (port_tag),
+    .write_enable                (write_enable),
+    .write_address               (write_address),
+    .read_enable                 (read_enable),
+    .read_address                (read_address),
+    .bypass_load                 (bypass_load),
+    .issue_new                   (issue_new),
+    .issue_from_bypass           (issue_from_bypass),
+    .issue_table_load            (issue_table_load),
+    .field_bypass_load           (field_bypass_load),
+    .field_issue_new             (field_issue_new),
+    .field_issue_from_bypass     (field_issue_from_bypass),
+    .transport_bypass_load       (transport_bypass_load),
+    .transport_issue_new         (transport_issue_new),
+    .transport_issue_from_bypass (transport_issue_from_bypass),
+    .transport_issue_table_load  (transport_issue_table_load),
+    .transport_valid             (transport_valid),
+    .transport_table_write       (transport_table_write),
+    .transport_pass              (transport_pass),
+    .command_select              (command_select),
+    .command_index               (command_index),
+    .command_data                (command_data),
+    .near_func                   (near_func),
+    .near_mask                   (near_mask),
+    .near_tag                    (near_tag),
+    .near_data                   (near_data),
+    .far_valid                   (far_valid),
+    .far_table_write             (far_table_write),
+    .far_pass                    (far_pass),
+    .far_func                    (far_func),
+    .far_mask                    (far_mask),
+    .far_data                    (far_data)
   );
 
   // Issue to the groups
@@ -300,7 +333,7 @@ module sfu
   port_out u_port_out (
     .clk          (clk),
     .rst_pin_n    (rst_n),
-    .issue_pass   (near_pass),
+    .issue_pass   (near_pass[0]),
     .issue_mask   (near_mask),
     .issue_tag    (near_tag),
     .return_valid (return_valid),
@@ -327,9 +360,12 @@ module sfu
     .register_status     (register_status)
   );
 
-  // Ring registers and their crossings in the hub
-  // The clk side takes rst_n from the pin, which stands above the hub, so
-  // that the ring side sees the reset within its synchronizer's delay.
+  // Ring registers and their crossings
+  // The clk side takes rst_n from the pin, so that it leaves reset one edge
+  // ahead of the sequencer and a table write held over the reset takes the
+  // first slot after it. Its registers therefore stand in the west bar, by
+  // the pin and the sequencer. The ring side's synchronizer takes the pin
+  // through the bounded crossing.
   ring_registers u_ring_registers (
     .ring_clk                   (ring_clk),
     .ring_rst_n                 (ring_rst_n),

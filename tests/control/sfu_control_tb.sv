@@ -133,18 +133,17 @@ module sfu_control_tb;
     end
 
     // Watch the sequencer
-    if (dut.u_sequencer.issue_new) issued++;
-    if (dut.u_sequencer.issue_table_load) begin
+    if (dut.u_sequencer.issue_new[0]) issued++;
+    if (dut.u_sequencer.issue_table_load[0]) begin
       table_issues++;
       table_issue_number = issued;
     end
-    if (dut.u_sequencer.bypass_load) bypass_loads++;
+    if (dut.u_sequencer.bypass_load[0]) bypass_loads++;
     if (dut.command_done && !dut.command_kind) done_pulses++;
     if (dut.status_queue_occupancy > max_occupancy) max_occupancy = dut.status_queue_occupancy;
 
     // No queue operation may enter the issue register from the fifth edge after the alert
-    if (alert_rise_edge >= 0 && edge_count >= alert_rise_edge + 5 && dut.u_sequencer.issue_new
-        && dut.u_sequencer.slot_pass == '0) begin
+    if (alert_rise_edge >= 0 && edge_count >= alert_rise_edge + 5 && dut.u_sequencer.issue_new[0]) begin
       stall_violations++;
     end
 
@@ -216,10 +215,42 @@ module sfu_control_tb;
   always @(posedge clk) begin
     if (dut.command_done && !dut.command_kind) begin
       if (dut.u_group0.gen_lane[0].u_lane.table_current !== table_word ||
+          dut.u_group1.gen_lane[LANES-1].u_lane.table_current !== table_word ||
+          dut.u_group2.gen_lane[0].u_lane.table_current !== table_word ||
           dut.u_group3.gen_lane[LANES-1].u_lane.table_current !== table_word) begin
         $display("FAIL command_done before the lanes hold the table word");
         errors++;
       end
+    end
+  end
+
+  // The far groups take exactly the near groups' slots one cycle later
+  logic [1:0] near_slot_previous = '0;
+  logic [1:0] near_func_previous = '0;
+  int         far_checks = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.rst_transport_n) begin
+      for (int group = 2; group < 4; group++) begin
+        if ({dut.group_in_valid[group], dut.group_in_table_write[group]} !== near_slot_previous ||
+            (dut.group_in_valid[group] && dut.group_in_func[group] !== near_func_previous)) begin
+          $display("FAIL group %0d input differs from the near groups' one cycle earlier", group);
+          errors++;
+        end
+      end
+      if (dut.group_in_valid[2] || dut.group_in_table_write[2]) far_checks++;
+    end
+    near_slot_previous = {dut.group_in_valid[0], dut.group_in_table_write[0]};
+    near_func_previous = dut.group_in_func[0];
+  end
+
+  // The bypass load copies equal the plain decode
+  always @(posedge clk) begin
+    if (dut.u_sequencer.rst_n && dut.u_sequencer.bypass_open !==
+        (!dut.u_sequencer.held_count[6] && dut.u_sequencer.queue_count == 0 &&
+         (!dut.u_sequencer.bypass_valid || dut.u_sequencer.bypass_leaving))) begin
+      $display("FAIL bypass_open differs from its decode");
+      errors++;
     end
   end
 
@@ -472,7 +503,7 @@ module sfu_control_tb;
     wait (dut.command_valid);
     valid_edge = edge_count;
     set_alert(1'b0);
-    wait (dut.u_sequencer.issue_table_load);
+    wait (dut.u_sequencer.issue_table_load[0]);
     slot_edge = edge_count;
     check(slot_edge - valid_edge <= 2, $sformatf("table slot %0d edges after the request", slot_edge - valid_edge));
     check(dut.u_sequencer.queue_count > 30, "queue drained before the table slot");
@@ -485,8 +516,14 @@ module sfu_control_tb;
   task automatic test_reset();
     logic [5:0] status;
     $display("reset: rst_n in each cycle of a table write");
-    for (int offset = 0; offset < 8; offset++) begin
+    // The write is acknowledged only if rst_n is first sampled low six or
+    // more edges after the near issue register took it: the far groups'
+    // table-read stage is five edges after it, and the crossing sees the
+    // acknowledge one edge later.
+    for (int offset = 0; offset < 10; offset++) begin
       int issues_before;
+      int issues;
+      int first_after_reset;
       table_previous = table_word;
       table_word = 32'h5000_0000 + offset;
       table_issue_number = -1;
@@ -494,14 +531,32 @@ module sfu_control_tb;
       fork
         table_write(table_word, status);
       join_none
-      wait (dut.u_sequencer.issue_table_load);
+      wait (dut.u_sequencer.issue_table_load[0]);
       repeat (offset) @(posedge clk);
       rst_n <= 1'b0;
       repeat (32) @(posedge clk);
       rst_n <= 1'b1;
+
+      // Send an operation at the first edge after the reset
+      // Its response left the node long ago, so it must use the new word,
+      // and the pending write must take the first slot.
+      first_after_reset = sent;
+      op_valid <= 1'b1;
+      op_data <= random_data();
+      op_func <= 2'd2;
+      op_mask <= 32'hffff_ffff;
+      op_tag <= 8'hc0 + 8'(offset);
+      @(posedge clk);
+      op_valid <= 1'b0;
       wait_command_idle();
-      check(table_issues - issues_before >= ((offset < 4) ? 2 : 1),
-            $sformatf("offset %0d: table slot issued %0d times", offset, table_issues - issues_before));
+      issues = table_issues - issues_before;
+      if (offset < 6) begin
+        check(issues == 2, $sformatf("offset %0d: table slot issued %0d times, not again after the reset", offset, issues));
+        check(table_issue_number == first_after_reset,
+              $sformatf("offset %0d: operation at the first edge after rst_n issued ahead of the pending table write", offset));
+      end else begin
+        check(issues >= 1 && issues <= 2, $sformatf("offset %0d: table slot issued %0d times", offset, issues));
+      end
       repeat (4) @(posedge clk);
       table_previous = table_word;
       run_stream(3, 0);
@@ -565,6 +620,11 @@ module sfu_control_tb;
         errors++;
       end
     endcase
+    $display("%s: %0d far-group slots checked against the near groups", test_name, far_checks);
+    if (far_checks == 0) begin
+      $display("FAIL no far-group slot checked");
+      errors++;
+    end
     if (errors == 0) $display("TEST PASS %s", test_name);
     else $display("TEST FAIL %s (%0d errors)", test_name, errors);
     $finish;
