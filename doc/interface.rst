@@ -115,7 +115,7 @@ from the edge that samples ``op_valid`` to the edge at which the testbench
 first samples ``res_valid`` for it is 16 cycles when the queue is empty and
 no stall is active, for every lane, plus one cycle for each extra pass. Of
 these, the last 14 cycles run from the operation's issue edge (the edge at
-which it enters the issue register, two edges after the edge that sampled
+which it enters the west-bar issue register, two edges after the edge that sampled
 ``op_valid`` when the queue is empty) to the edge at which the testbench
 first samples ``res_valid``, whatever the queue did before. The port output
 register is loaded 13 edges after the issue edge.

@@ -223,9 +223,14 @@ Units
      - Unpack, argument reduction, table read, slope multiply, sum,
        normalize, round and pack
 
-The two queue halves share one read pointer. The sequencer sends the hub half
-its read and bypass control with the same delay as the operand data, so both
-halves issue the same operation in the same cycle.
+The two queue halves share one read pointer. The hub half runs exactly one
+cycle behind the west half: a transport register in the hub
+(``u_queue.u_far_transport``) takes the operands of groups 2 and 3 and every
+control that the west half gets, one edge later. The hub half therefore sees
+the same sequence of writes and reads, and its contents and order are the
+same. Its controls are registers beside it, not gates 300 um away in the west
+bar, and every issue control is a registered copy that drives one 64-bit
+slice.
 
 The credit logic returns one ``credit_return`` pulse for every operation that
 leaves the queue or the bypass register on its last pass. Operations that take
@@ -239,53 +244,56 @@ Pipeline and latency
    :header-rows: 1
 
    * - Edge
-     - Stage
-     - Place
+     - Groups 0 and 1
+     - Groups 2 and 3
    * - 1
-     - Port input register
-     - West bar
+     - Port input register (west bar)
+     - Port input register (west bar)
    * - 2
-     - Queue write, or bypass register when the queue is empty
-     - West bar and hub
+     - Queue write, or bypass register when the queue is empty (west bar)
+     - Transport register (hub)
    * - 3
-     - Issue register
-     - West bar and hub
+     - Issue register (west bar)
+     - Queue write, or bypass register (hub)
    * - 4
      - Group input register
-     - Group west edge
-   * - 5, 6
-     - Unpack, argument reduction
-     - Lane
-   * - 7
+     - Issue register (hub)
+   * - 5
+     - Lane stages begin
+     - Group input register
+   * - 7 / 8
      - Table read
-     - Lane
-   * - 8, 9
-     - Slope multiply
-     - Lane
-   * - 10
-     - Sum
-     - Lane
-   * - 11
-     - Normalize
-     - Lane
-   * - 12
-     - Round and pack
-     - Lane
+     - Table read
+   * - 12 / 13
+     - Round and pack, last lane stage
+     - Round and pack, last lane stage
    * - 13
      - Group output register
-     - Group west edge
-   * - 14, 15
-     - Return stages
-     - Hub and channel A for groups 2 and 3, west bar for groups 0 and 1
+     - (lane)
+   * - 14
+     - Return stage 1 (west bar)
+     - Group output register
+   * - 15
+     - Return stage 2 (west bar)
+     - Return stage (hub)
    * - 16
      - Port output register
-     - West bar
+     - Port output register
 
-The operation path has 16 registers. An operation sampled at edge 1 is at the
-pins after edge 16, and the register file samples it at the next edge, 16
-cycles after edge 1. The limit is 20 cycles with the queue empty, so 4
-cycles are spare. From the issue edge (3) to the port output register (16) is
-13 cycles, whatever the queue did before.
+A lane has eight stages: unpack and shift planning, the exp2 shift, the table
+read, two stages of slope multiply, the sum, normalize, and round and pack
+(see :doc:`arithmetic`). A group presents a slot at its outputs nine cycles
+after it took it at its inputs.
+
+The operation path has 16 registers for every lane. An operation sampled at
+edge 1 is at the pins after edge 16, and the register file samples it at the
+next edge, 16 cycles after edge 1. The limit is 20 cycles with the queue
+empty, so 4 cycles are spare. The issue edge is the edge at which an
+operation enters the west-bar issue register (3 with the queue empty), and 13
+cycles run from it to the port output register, whatever the queue did
+before. The far groups make up their extra cycle at the input with one return
+stage fewer. Their hub return register drives the port output register 300 um
+away in one cycle, with repeaters only in channel A.
 
 With *p* passes, the last pass issues *p* - 1 cycles after the first and the
 result leaves with it, so the latency is 15 + *p* cycles. The goal on latency
@@ -296,12 +304,6 @@ The slope multiply (28 x 18 bits) and the adder tree ahead of rounding are the
 deepest logic. They have two stages and one stage, to keep the SLVT share under
 its cap of 25% of cells.
 
-Every lane has the same latency. The groups near the west bar carry their
-results through two return registers in the west bar, as the far groups do in
-the hub and channel A. A group presents a slot at its outputs nine cycles
-after it took it at its inputs, and each lane gives its result exactly eight
-cycles after its input register.
-
 Table writes
 ~~~~~~~~~~~~
 
@@ -309,12 +311,14 @@ A table write is a pseudo-operation. The sequencer gives it an issue slot of
 its own, with priority over the queue and regardless of a droop stall. It
 travels on the operand bus to every lane of every group (``in_table_write``
 high, the 64-bit word, the 8-bit index and the table select in
-``in_data[72:0]``) and writes at the table-read stage, edge 7 of its path.
+``in_data[72:0]``) and writes at the table-read stage, edge 7 of its path in
+groups 0 and 1 and edge 8 in groups 2 and 3.
 Every operation therefore uses exactly the tables written in slots issued
 before its own.
 
-The ``clk`` side acknowledges the write only when it reaches the table-read
-stage. A ``rst_n`` before then cancels the slot but leaves the request
+The ``clk`` side acknowledges the write only when it has reached the
+table-read stage of every group, five edges after the west-bar issue
+register. A ``rst_n`` before then cancels the slot but leaves the request
 standing, so the write is issued again after the reset. A repeated write puts
 the same word into the same entry, so it is harmless.
 
@@ -502,46 +506,41 @@ Floorplan
 The outline is a rectangle 3.5 times as long as it is high, because the matrix
 engine lies to the north and the scratchpad to the south. Utilization is
 counted flat, every standard cell and macro of both levels over the core area,
-and the outline is sized so that it is 62% on the synthesized netlists. From
-the estimates (300,000 cells and 81 macros) that gives about 680 x 194 um. The
-derivation, the macro placement and the track budgets are in
-:doc:`floorplan`, and the outline is recomputed from the first synthesis.
+and the specification starts it at 62% on the synthesized netlists. The
+synthesized block is about 137,000 cells, not the 300,000 of the estimate, and
+at 62% the groups' SRAM pin channels are too narrow to route. The outline is
+621.81 x 177.66 um, which is 52.6% flat. The derivation, the macro placement
+and the track budgets are in :doc:`floorplan`.
 
 .. list-table::
    :header-rows: 1
 
    * - Region, west to east
-     - Width (um)
      - Holds
    * - West bar
-     - about 38
      - Port registers, sequencer, droop capture, 9 queue SRAMs in two columns,
        return stages of groups 0 and 1
    * - ``u_group0``
-     - about 141
      - Lane group, data pins on its west edge
    * - Channel A
-     - 8
-     - Repeaters and transport registers
+     - Repeaters
    * - ``u_group1``
-     - about 141
      - Lane group
    * - Hub
-     - about 52
-     - Sensor at the die center, 8 queue SRAMs in two columns beside it,
-       ring registers, sensor control, repeaters
+     - Sensor at the die center, 8 queue SRAMs in two columns beside it, the
+       hub transport register, return stage of groups 2 and 3, ring
+       registers, sensor control, repeaters
    * - ``u_group2``
-     - about 141
      - Lane group
    * - Channel B
-     - 8
-     - Repeaters and transport registers
+     - Repeaters
    * - ``u_group3``
-     - about 141
      - Lane group
    * - East bar
-     - about 6
      - Ring port buffers and flit registers
+
+The widths of the regions follow from the synthesized netlists and are
+derived in :doc:`floorplan`.
 
 Every group faces west, so the buses taper from west to east. A group takes
 268 wires (256 operand bits, 8 mask bits, function, valid, table write) and
