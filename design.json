@@ -79,7 +79,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=droop +seed=2",
+      "+test=resets +seed=3",
+      "+test=reset_write +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=ring +seed=6",
+      "+test=special +seed=7",
+      "+test=queue +seed=8",
+      "+test=tables +seed=9",
+      "+test=resets +seed=10"
     ],
     "timescale": "1ps/1ps"
   },

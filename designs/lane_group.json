@@ -40,6 +40,7 @@
       "rtl/port_in.sv",
       "rtl/port_out.sv",
       "rtl/queue_bank.sv",
+      "rtl/queue_transport.sv",
       "rtl/reset_pipeline.sv",
       "rtl/result_return.sv",
       "rtl/return_stage.sv",
@@ -67,7 +68,16 @@
     "seconds": 40,
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=droop +seed=2",
+      "+test=resets +seed=3",
+      "+test=reset_write +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=ring +seed=6",
+      "+test=special +seed=7",
+      "+test=queue +seed=8",
+      "+test=tables +seed=9",
+      "+test=resets +seed=10"
     ],
     "timescale": "1ps/1ps"
   },

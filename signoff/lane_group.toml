@@ -22,6 +22,10 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
 # Partition port budgets, as set in constraints/lane_group_func.sdc
 [[timing.port]]
 name = "*"
@@ -35,3 +39,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Macros of the top's RTL, which the bench runs around the group
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "thermal_droop_sensor"
+model = ["sim/thermal_droop_sensor.sv"]

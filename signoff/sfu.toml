@@ -40,6 +40,8 @@ model = ["sim/thermal_droop_sensor.sv"]
 
 [power]
 macro_mw = { thermal_droop_sensor = 0.3 }
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 [[inserted]]
 hold = { scan_en = 0 }
