@@ -12,6 +12,8 @@ include $(TOOLS_DIR)/tools.mk
 
 # Sources and views of each level
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES_sfu = $(RTL_FILES)
+RTL_FILES_lane_group = $(filter $(addprefix rtl/,sfu_pkg.sv clock_gate.sv lane%.sv sram_main.sv sram_offset.sv),$(RTL_FILES))
 SRAM_LIBS_lane_group = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 SRAM_LIBS_sfu = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/views/sensor/thermal_droop_sensor_slow.lib
 BLACKBOXES_lane_group =
@@ -22,6 +24,7 @@ SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_
 PARTITION_DIR = $(CURDIR)/build/lane_group/results
 PARTITION_LEF = $(PARTITION_DIR)/lane_group.lef
 PARTITION_GDS = $(PARTITION_DIR)/6_final.gds
+PARTITION_DEF = $(PARTITION_DIR)/6_final.def
 VIEW_CORNERS = slow typical fast
 PARTITION_LIBS = $(foreach corner,$(VIEW_CORNERS),$(PARTITION_DIR)/lane_group_$(corner).lib)
 CORNER_TAG_slow = WC
@@ -33,7 +36,7 @@ LAYOUT_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl scan_swap.tcl scan_
 LAYOUT_INPUTS_lane_group =
 LAYOUT_INPUTS_sfu = $(wildcard views/sensor/*.lef views/sensor/*.lib) $(PARTITION_LEF) $(PARTITION_LIBS)
 
-.PHONY: FORCE synth floorplan place cts grt route finish image images abstract early flow-ci m6-use ir \
+.PHONY: FORCE synth floorplan place cts grt route finish image images abstract early flow-ci m6-use ir clock-report \
 	sensor-views clean-stage clean-level
 
 # Write a hash of the files' content, and touch the file only when it changes, so that a stage is
@@ -57,7 +60,7 @@ ORFS_$(1) = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $$(RESULTS_$(1))/1_2_yosys.v -o $$(RESULTS_$(1))/1_2_yosys.sdc
 
 $$(STAMPS_$(1))/synth.sha: FORCE
-	$$(call content_hash,$$@,$(RTL_FILES) $(CURDIR)/constraints/$(1)_func.sdc $(TOOLS_DIR)/synthesis.tcl \
+	$$(call content_hash,$$@,$$(RTL_FILES_$(1)) $(CURDIR)/constraints/$(1)_func.sdc $(TOOLS_DIR)/synthesis.tcl \
 		$(TOOLS_DIR)/tools.mk $$(SRAM_LIBS_$(1)))
 
 $$(STAMPS_$(1))/layout.sha: FORCE | $$(filter $(PARTITION_DIR)/%,$$(LAYOUT_INPUTS_$(1)))
@@ -66,7 +69,7 @@ $$(STAMPS_$(1))/layout.sha: FORCE | $$(filter $(PARTITION_DIR)/%,$$(LAYOUT_INPUT
 
 # Synthesize, then hand the netlist to the flow as its own synthesis result
 $$(STAMPS_$(1))/synth: $$(STAMPS_$(1))/synth.sha
-	$$(call synthesize,$(1),$(RTL_FILES),$(CURDIR)/constraints/$(1)_func.sdc,$$(SRAM_LIBS_$(1)),$$(SYNTH_$(1)),$$(BLACKBOXES_$(1)))
+	$$(call synthesize,$(1),$$(RTL_FILES_$(1)),$(CURDIR)/constraints/$(1)_func.sdc,$$(SRAM_LIBS_$(1)),$$(SYNTH_$(1)),$$(BLACKBOXES_$(1)))
 	rm -rf $$(BUILD_$(1))/results/asap7 $$(BUILD_$(1))/logs/asap7 $$(BUILD_$(1))/reports/asap7 $$(BUILD_$(1))/objects/asap7
 	mkdir -p $$(RESULTS_$(1))
 	cp $$(SYNTH_$(1))/$(1).v $$(RESULTS_$(1))/1_2_yosys.v
@@ -116,11 +119,15 @@ $(PARTITION_LEF): $(STAMPS_lane_group)/finish $(STAMPS_lane_group)/views.sha
 $(PARTITION_GDS): $(STAMPS_lane_group)/finish
 	cp $(RESULTS_lane_group)/6_final.gds $@
 
+# Final DEF beside the GDS, where the partition's sign-off configuration reads it
+$(PARTITION_DEF): $(STAMPS_lane_group)/finish
+	cp $(RESULTS_lane_group)/6_final.def $@
+
 CORNER_LIBS = $(shell $(ORFS_lane_group) print-$(CORNER_TAG_$(1))_NLDM_LIB_FILES | sed 's/^[A-Z_]*: *//') $(SRAM_LIBS_lane_group)
 $(PARTITION_DIR)/lane_group_%.lib: $(STAMPS_lane_group)/finish $(STAMPS_lane_group)/views.sha
 	$(call write_timing_view,$(RESULTS_lane_group)/6_final.odb,$(RESULTS_lane_group)/6_final.spef,$*,$(call CORNER_LIBS,$*),$(CURDIR)/constraints/lane_group_func.sdc,$(PARTITION_DIR)/lane_group_$*_views.sdc,$@)
 
-abstract: $(PARTITION_LEF) $(PARTITION_GDS) $(PARTITION_LIBS)
+abstract: $(PARTITION_LEF) $(PARTITION_GDS) $(PARTITION_DEF) $(PARTITION_LIBS)
 
 # M6 use over the lane groups at the top's global route; a route that ends in congestion leaves its
 # database as 5_1_grt-failed.odb, and its guides still count
@@ -159,6 +166,25 @@ $(foreach level,$(LEVELS),$(BUILD_$(level))/ir/ir.txt): $(FLOW_SCRIPTS)/ir_estim
 	grep -E "^ir:|IR drop|Worstcase|Average" $(dir $@)ir.log > $@
 
 ir: $(BUILD_$(LEVEL))/ir/ir.txt
+
+# Clock pin slew at the typical corner and port register skew at every corner, on the last stage from
+# the clock tree on, with its own parasitics once routed (build/LEVEL/clock/CORNER.txt)
+CLOCK_STAGES = 6_final 5_route 5_1_grt 4_cts
+CLOCK_STAGE ?= $(firstword $(foreach stage,$(CLOCK_STAGES),$(if $(wildcard $(ORFS_RESULTS)/$(stage).odb),$(stage))))
+CLOCK_DIR = $(BUILD_DIR)/clock
+CLOCK_LIBS_lane_group = $(SRAM_LIBS_lane_group)
+CLOCK_LIBS_sfu = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/views/sensor/thermal_droop_sensor_$(1).lib \
+	$(PARTITION_DIR)/lane_group_$(1).lib
+CLOCK_SLEW_LIMIT ?= 60
+CLOCK_PORT_SKEW_LIMIT ?= 30
+clock-report:
+	@test -n "$(CLOCK_STAGE)" || { echo "clock-report: no database with a clock tree in $(ORFS_RESULTS)"; exit 1; }
+	$(call write_def,$(ORFS_RESULTS)/$(CLOCK_STAGE).odb,$(CLOCK_DIR)/$(CLOCK_STAGE).def)
+	status=0; for corner in typical slow fast; do \
+	  libs="$$($(ORFS_$(LEVEL)) print-$$(case $$corner in typical) echo TC;; slow) echo WC;; fast) echo BC;; esac)_NLDM_LIB_FILES | sed 's/^[A-Z_]*: *//')"; \
+	  $(call clock_report,$(CLOCK_DIR)/$(CLOCK_STAGE).def,$(if $(filter 6_final,$(CLOCK_STAGE)),$(ORFS_RESULTS)/6_final.spef),$$corner,\
+	    $$libs $(call CLOCK_LIBS_$(LEVEL),$$corner),$(IMAGE_LEFS),$(FUNC_SDC),$(CLOCK_DIR)/$$corner.txt) || status=1; \
+	done; exit $$status
 
 # Targets on the level named by LEVEL
 synth floorplan place cts grt route finish: %: $(CURDIR)/build/$(LEVEL)/stamps/%
@@ -203,3 +229,5 @@ clean-level:
 
 include $(TOOLS_DIR)/checks.mk
 include $(TOOLS_DIR)/flow_checks.mk
+include $(TOOLS_DIR)/flat_timing.mk
+include $(CURDIR)/scripts/signoff.mk

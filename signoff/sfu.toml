@@ -2,9 +2,9 @@ include = "signoff/sfu.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/sfu/results/1_synth.v"
-def = "build/sfu/results/6_final.def"
-gds = "build/sfu/results/6_final.gds"
+synth = "build/sfu/synth/sfu.v"
+def = "build/sfu/results/asap7/sfu/base/6_final.def"
+gds = "build/sfu/results/asap7/sfu/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,196 @@
+# Flat timing across the levels, one mode and corner
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_file $::env(FLAT_REPORT)
+set result_file $::env(FLAT_RESULT)
+set group_module $::env(FLAT_GROUP_MODULE)
+set path_count [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : 5}]
+file delete -force $result_file
+
+proc progress {text} {
+  puts "flat-timing: $::mode $::corner: $text"
+  flush stdout
+}
+
+proc fail {text} {
+  progress "FAIL $text"
+  exit 1
+}
+
+# Run one read, failing on a Tcl error or an error line that it logs. Warnings fail too, except under
+# lenient, where they are kept for the report. Tap and filler cells have no timing view, and OpenROAD warns
+# on every hierarchical link, both as expected.
+set warnings {}
+proc checked_read {label command {lenient 0}} {
+  utl::redirectStringBegin
+  set failed [catch {uplevel #0 $command} message]
+  set log [utl::redirectStringEnd]
+  set lines [split $log \n]
+  set errors [lsearch -all -inline -regexp $lines {\[(ERROR|CRITICAL)}]
+  set faults [lsearch -all -inline -regexp $lines {\[WARNING}]
+  set faults [lsearch -all -inline -not -regexp $faults {ORD-2011\] LEF master (TAPCELL|FILLER|DECAP)\w* has no liberty cell}]
+  set faults [lsearch -all -inline -not -regexp $faults {ORD-0011\] Hierarchical flow}]
+  if {$failed} { fail "$label: $message [lindex $errors 0]" }
+  if {[llength $errors]} { fail "$label: [llength $errors] errors, first: [lindex $errors 0]" }
+  if {$lenient} {
+    foreach line $faults { lappend ::warnings "$label: [string trim $line]" }
+  } elseif {[llength $faults]} {
+    fail "$label: [llength $faults] warnings, first: [lindex $faults 0]"
+  }
+}
+
+# Run a report and return its text, failing on an error
+proc captured {args} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel 1 $args} message]
+  set text [sta::redirect_string_end]
+  if {$failed} { fail "[lindex $args 0]: $message" }
+  return $text
+}
+
+# Check every input before reading any
+set inputs [concat $::env(FLAT_LEFS) $::env(FLAT_LIBS) \
+  [list $::env(FLAT_GROUP_NETLIST) $::env(FLAT_GROUP_SPEF) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_SDC)]]
+foreach file $inputs {
+  if {![file isfile $file] || ![file readable $file] || [file size $file] == 0} { fail "missing or empty input $file" }
+}
+
+# Read the physical views, then one corner's Liberty
+progress "reading [llength $::env(FLAT_LEFS)] LEF and [llength $::env(FLAT_LIBS)] Liberty files"
+foreach lef $::env(FLAT_LEFS) {
+  if {[catch {read_lef $lef} message]} { fail "read_lef $lef: $message" }
+}
+foreach lib $::env(FLAT_LIBS) {
+  if {[catch {read_liberty $lib} message]} { fail "read_liberty $lib: $message" }
+}
+if {[llength [get_lib_cells -quiet */$group_module]]} {
+  fail "a Liberty view of $group_module is loaded, so the partition would not be timed from its netlist"
+}
+
+# Link the top with the partition's own netlist under each instance
+progress "reading $::env(FLAT_GROUP_NETLIST) and $::env(FLAT_TOP_NETLIST)"
+checked_read "read_verilog partition" [list read_verilog $::env(FLAT_GROUP_NETLIST)]
+checked_read "read_verilog top" [list read_verilog $::env(FLAT_TOP_NETLIST)]
+set top_module [expr {[info exists ::env(FLAT_TOP_MODULE)] ? $::env(FLAT_TOP_MODULE) : "sfu"}]
+checked_read "link_design $top_module" [list link_design -hier $top_module]
+
+# Find the partition's instances in the top netlist and check that each holds the netlist's cells
+set netlist [open $::env(FLAT_TOP_NETLIST)]
+set groups [regexp -all -inline -line -- "^\\s*$group_module\\s+(\\S+)\\s*\\(" [read $netlist]]
+close $netlist
+set groups [lsort [lmap {line name} $groups { set name }]]
+if {![llength $groups]} { fail "no instance of $group_module in $::env(FLAT_TOP_NETLIST)" }
+set leaf_total [sta::network_leaf_instance_count]
+set group_leaves {}
+foreach group $groups {
+  set count [llength [get_cells -quiet $group/*]]
+  if {$count == 0} { fail "$group has no cells: linked as a black box" }
+  dict set group_leaves $group $count
+}
+progress "linked $top_module flat: $leaf_total cells, [llength $groups] instances of $group_module"
+
+# Read the partition's parasitics into each instance, then the top's own
+foreach group $groups {
+  progress "reading $::env(FLAT_GROUP_SPEF) into $group"
+  checked_read "read_spef -path $group" [list read_spef -path $group $::env(FLAT_GROUP_SPEF)]
+}
+progress "reading $::env(FLAT_TOP_SPEF)"
+checked_read "read_spef top" [list read_spef $::env(FLAT_TOP_SPEF)]
+
+# Check that every net with a load has parasitics; tie cells and unloaded outputs need none
+set unannotated {}
+foreach line [split [captured report_parasitic_annotation -report_unannotated] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { fail "report_parasitic_annotation: unknown pin $name" }
+  if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] < 2} continue
+  lappend unannotated $name
+}
+if {[llength $unannotated]} {
+  fail "[llength $unannotated] loaded nets without parasitics, first driven by [lindex $unannotated 0]"
+}
+
+# Read the mode's constraints; the top's clocks reach the partition through its clk pin
+set tree_built [expr {$::env(FLAT_TOP_TREE) eq "1"}]
+set ::clock_tree_built $tree_built
+progress "reading $::env(FLAT_SDC)"
+checked_read "read_sdc" [list source $::env(FLAT_SDC)] 1
+
+# Derate the typical-only macros of every level by 10%, as each level's own constraints do
+set typical_cells [get_lib_cells -quiet [lmap name $::env(FLAT_TYPICAL_MACROS) { format */%s $name }]]
+if {[llength $typical_cells]} {
+  set_timing_derate -early 0.90 -cell_delay $typical_cells
+  set_timing_derate -late 1.10 -cell_delay $typical_cells
+}
+
+# Propagate the clocks once the top has its tree. Before that every clock stays ideal, which stands for a
+# top tree balanced to the partitions' own.
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Whole design
+progress "timing"
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+
+# Paths across the partition's boundary, in and out, without its clock pin
+set boundary {}
+foreach group $groups {
+  lappend boundary {*}[get_pins -quiet $group/*]
+}
+set boundary [lsearch -all -inline -not -glob [lmap pin $boundary { get_full_name $pin }] */clk]
+proc crossing_slack {side pins} {
+  set text [captured report_checks -path_delay $side -through [get_pins $pins] -format slack_only -digits 1]
+  if {[regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack]} { return $slack }
+  return "none"
+}
+set setup_crossing [crossing_slack max $boundary]
+set hold_crossing [crossing_slack min $boundary]
+
+# Write the session's report
+set out [open $report_file w]
+puts $out "Flat timing, mode $mode, corner $corner"
+puts $out ""
+puts $out "Top netlist: $::env(FLAT_TOP_NETLIST)"
+puts $out "Top parasitics: $::env(FLAT_TOP_SPEF) ($::env(FLAT_TOP_PARASITICS))"
+puts $out "Top clock tree: [expr {$tree_built ? "built, clocks propagated" : "not built, so every clock is ideal at both levels"}]"
+puts $out "Partition netlist: $::env(FLAT_GROUP_NETLIST)"
+puts $out "Partition parasitics: $::env(FLAT_GROUP_SPEF), read into [join $groups {, }]"
+puts $out "Constraints: $::env(FLAT_SDC)"
+puts $out "Liberty ($corner): [join $::env(FLAT_LIBS) "\n  "]"
+puts $out "Typical-only macros derated 10%: [join [lsort -unique [lmap cell $typical_cells { get_name $cell }]] {, }]"
+puts $out "Cells: $leaf_total, of which [join [lmap {group count} $group_leaves { format "%s %d" $group $count }] {, }]"
+puts $out ""
+puts $out "Parasitics: every net with a load is annotated"
+puts $out "Warnings while reading the constraints: [llength $warnings]"
+foreach line $warnings { puts $out "  $line" }
+puts $out ""
+puts $out [format "Setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns $hold_wns $hold_tns]
+puts $out "Worst setup slack across the partition boundary: $setup_crossing ps; hold: $hold_crossing ps"
+puts $out ""
+puts $out "== Worst setup paths"
+puts $out [captured report_checks -path_delay max -group_path_count $path_count -format end]
+puts $out "== Worst hold paths"
+puts $out [captured report_checks -path_delay min -group_path_count $path_count -format end]
+puts $out "== Worst setup paths across the partition boundary"
+puts $out [captured report_checks -path_delay max -through [get_pins $boundary] \
+  -group_path_count $path_count -fields {slew capacitance fanout} -digits 1]
+puts $out "== Worst hold paths across the partition boundary"
+puts $out [captured report_checks -path_delay min -through [get_pins $boundary] \
+  -group_path_count $path_count -fields {slew capacitance fanout} -digits 1]
+close $out
+
+# One line for the summary
+set result [open $result_file w]
+puts $result [join [list $mode $corner [format %.1f $setup_wns] [format %.1f $setup_tns] [format %.1f $hold_wns] \
+  [format %.1f $hold_tns] $setup_crossing $hold_crossing] \t]
+close $result
+progress [format "setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f, crossing setup %s hold %s ps" \
+  $setup_wns $setup_tns $hold_wns $hold_tns $setup_crossing $hold_crossing]
