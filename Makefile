@@ -231,3 +231,4 @@ include $(TOOLS_DIR)/checks.mk
 include $(TOOLS_DIR)/flow_checks.mk
 include $(TOOLS_DIR)/flat_timing.mk
 include $(CURDIR)/scripts/signoff.mk
+include $(CURDIR)/scripts/ci.mk

@@ -1,0 +1,64 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the
+slow corner, hold is the worst hold slack at the fast corner, and area is the
+cell area without macros. A dash marks a figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``01_first_synthesis``
+     - both
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,061 and 3,327
+   * - ``02_lane_group_plan_outline``
+     - lane_group
+     - global route
+     - 0
+     - 0
+     - -
+     - 1 track
+     - -
+     - -
+   * - ``03_outline_resize`` (62% outline)
+     - lane_group
+     - global route
+     - -
+     - -
+     - -
+     - failed (GRT-1286)
+     - -
+     - -
+   * - ``03_outline_resize`` (chosen outline)
+     - lane_group
+     - routed
+     - +14.8
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - -
+   * - ``04_lane_group_first_signoff``
+     - lane_group
+     - sign-off
+     - +18.0
+     - 0
+     - +9.8
+     - -
+     - 0
+     - 5,465

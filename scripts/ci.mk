@@ -1,0 +1,6 @@
+# Continuous integration
+
+.PHONY: ci
+
+ci:
+	bash $(CURDIR)/scripts/ci.sh

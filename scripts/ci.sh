@@ -1,0 +1,77 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step, keep its log, count the result
+step() {
+    local name=$1
+    shift
+    local log="$out/$name.log"
+    local start=$SECONDS
+    echo "ci: $name"
+    if "$@" >"$log" 2>&1; then
+        echo "ci: $name passed ($((SECONDS - start)) s)"
+        passed=$((passed + 1))
+    else
+        echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+        tail -25 "$log" | sed 's/^/    /'
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+# Fail a signoff run whose verdict is neither PASS, OPEN nor PARTIAL
+signoff_step() {
+    local config=$1
+    local folder=$2
+    shift 2
+    signoff run "$config" --out "$out/$folder" -j "$threads" "$@" | tee "$out/$folder.verdict"
+    grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out/$folder.verdict"
+}
+
+# Lock, design and bench at both levels
+step lock signoff lock
+for level in lane_group sfu; do
+    step "function-$level" signoff_step "signoff/$level.toml" "$level-function" --only lock,design,bench,mutants
+done
+
+# Unit tests and the error proof
+step model-error python3 model/check_error.py
+step lane-unit make -C tests/lane test
+step ring-unit bash tests/ring/run.sh verilator
+step control-unit bash tests/control/run_tests.sh
+step xprop bash tests/xprop/run.sh
+
+# Full-size flow at every level, as far as it goes
+step flow make flow-ci THREADS="$threads"
+
+# Constraints and taps before routing, floorplan targets, Vt share, flow results, scan shift
+for level in lane_group sfu; do
+    step "early-def-$level" make early LEVEL="$level"
+    step "early-$level" signoff_step "signoff/$level.toml" "$level-early" --early "build/$level/early/${level}_placed.def"
+    step "floorplan-$level" make check-floorplan LEVEL="$level"
+    step "vt-share-$level" make check-vt-share LEVEL="$level"
+    step "flow-results-$level" make check-flow LEVEL="$level"
+    step "scan-shift-$level" make scan-shift LEVEL="$level"
+done
+
+# Project checks seen to fail on bad inputs
+step check-faults make check-faults
+step flow-faults bash tests/faults/flow_faults.sh
+
+# Equivalence of the flow's last netlist with the RTL
+for level in lane_group sfu; do
+    step "equivalence-$level" make equivalence LEVEL="$level" EQUIV_STAGE=final
+done
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
