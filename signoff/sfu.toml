@@ -48,3 +48,54 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Budgets of the ports that the specification leaves to the project, as set in constraints/
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "ring_rst_n"
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "scan_in[40]"
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "scan_out[40]"
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.3]
+
+# Functional ports keep their functional budgets in scan shift
+[[timing.port]]
+name = "op_*"
+modes = ["shift"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "credit_return"
+modes = ["shift"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 1.6]
