@@ -29,7 +29,7 @@ names the testbench run that covers the row.
        register on its last pass.
      - bench workload (one operation a cycle from reset, over 64 operations),
        bench droop (stall with the queue empty)
-     - open
+     - closed: workload and droop runs pass
    * - R2
      - rsqrt(1 + 2\ :sup:`-6`) gave 1.0 against 0.99228, an error near
        2\ :sup:`-7`, because fraction bit 17 reached neither the segment index
@@ -40,7 +40,7 @@ names the testbench run that covers the row.
        bits.
      - reference model error proof over every fraction and both exponent
        parities, bench special (segment boundaries)
-     - open
+     - closed: error proof 2\ :sup:`-14.87` worst, special run passes
    * - R3
      - At 6 lanes a vector takes two passes, so issue is capped at 0.5 a cycle
        and a fixed throughput goal of 0.98 fails at an accepted size.
@@ -48,7 +48,7 @@ names the testbench run that covers the row.
      - Goals on ``vectors_per_cycle x passes_per_vector`` and
        ``latency_cycles - passes_per_vector``.
      - bench workload (FIGURE lines), goals of the top's sign-off
-     - open
+     - figures printed (1.0 at 8 lanes, 1.0008 at 4); goals judged only in a whole top sign-off, not run yet
    * - R4
      - A 200 ns droop alert during the boot load held one table write pending
        while about 24 more arrived on a ring without a ready signal. Each was
@@ -59,7 +59,7 @@ names the testbench run that covers the row.
        refused, and every request gets a response with its status.
      - bench tables (loads during droop alerts and during a ``rst_n`` of the
        minimum length, every response and entry checked)
-     - open
+     - closed: tables and droop runs pass
    * - R5
      - A table write issued at edge 3 was acknowledged, then ``rst_n`` was
        sampled low at edge 5, before the table-read stage. The ring side moved
@@ -68,7 +68,7 @@ names the testbench run that covers the row.
      - Acknowledge only at the table-read stage. A reset before then leaves
        the request standing, and the write is issued again.
      - bench resets (``rst_n`` in each cycle of a table-write transfer)
-     - open
+     - closed: reset_write run passes (rst_n at each of 81 offsets)
    * - R6
      - ``ring_rst_n`` ended between a header and its data flit. The node took
        the data flit for a header, made false writes and forwarded headers one
@@ -78,7 +78,7 @@ names the testbench run that covers the row.
        ``ring_rst_n`` the node waits for an idle slot.
      - bench resets and ring (``ring_rst_n`` ending at each flit of a passing
        packet, then a read and a write)
-     - open
+     - closed: ring_reset run passes
    * - R7
      - An alert from 1.0 to 3.0 ns stalled issue but fell between two
        ``ring_clk`` edges, so the droop count did not move.
@@ -86,7 +86,7 @@ names the testbench run that covers the row.
      - The count counts rising edges of the synchronized alert in the ``clk``
        domain and reaches the ring side in the status snapshot.
      - bench droop (stalls against the count, ``droop_stall_cycles``)
-     - open
+     - closed: droop run passes, stall 4 cycles
    * - R8
      - With the whole queue in the hub, about 2,130 to 2,670 wires crossed
        groups 0 and 1, against about 2,600 free M6 tracks over a group.
@@ -94,7 +94,7 @@ names the testbench run that covers the row.
      - Queue split between the west bar and the hub, every group facing west,
        so the buses taper to about 1,600, 1,050 and 530 wires.
      - placed top global route report (M6 use over each group)
-     - open
+     - M6 use 81%, 54%, 25% and 4% over groups 0 to 3 at the top global route, which still overflows at the west bar edge; open
    * - R9
      - The SRAMs alone draw 194 mW on 0.133 mm\ :sup:`2`. At that density,
        one feed point a bump on a 50 um pitch gives about 3% of drop.
@@ -104,7 +104,7 @@ names the testbench run that covers the row.
        from an IR run at the floorplan stage.
      - ir check at both levels, sensor supply pins from the top's voltage
        report
-     - open
+     - group 0.27% by sign-off; top not routed, open
    * - R10
      - Four 42 um macros side by side in a 48 um lane-pair slice, with all
        pins on one M4 edge. Three faced a neighbour's back, and their 289
@@ -114,7 +114,7 @@ names the testbench run that covers the row.
        edge facing a channel into the lane logic, with a track budget.
      - lane group global route without overflow, project floorplan check
        (macro orientation)
-     - open
+     - closed: group global route 0% over capacity, floorplan check passes
    * - R11
      - Groups at 64% and the top's strips at 46% averaged 62% only by chance,
        and three queue columns across the sensor needed 192 of 194 um of
@@ -124,7 +124,7 @@ names the testbench run that covers the row.
        its columns beside the sensor.
      - project floorplan check (utilization), legal macro placement at both
        levels
-     - open
+     - open: flat utilization 52.6%, listed as pending
    * - R12
      - A routing blockage on M1 to M6 binds every net, so the sensor's own 18
        signal pins on M4 could not be reached.
@@ -134,7 +134,7 @@ names the testbench run that covers the row.
        or over the sensor.
      - routed top without opens on those nets, halo check after routing
        (which must fail on a layout with a foreign wire in the halo)
-     - open
+     - halo check fails on a foreign wire (fault case); top not routed, open
    * - S1
      - The ``clk`` port is at the north edge center, about 300 um from the
        west-bar port registers, which hang at the far end of the trunk. Their
@@ -164,4 +164,4 @@ names the testbench run that covers the row.
      - Set-dominant capture ahead of the synchronizer, which catches any pulse
        of 50 ps or more.
      - bench droop (short pulses)
-     - open
+     - closed: droop run passes with pulses shorter than a clk period
