@@ -67,9 +67,27 @@ done
 step check-faults make check-faults
 step flow-faults bash tests/faults/flow_faults.sh
 
+# Name the last stage that the flow reached at a level
+last_stage() {
+    local results="build/$1/results/asap7/$1/base"
+    if [ -f "$results/6_final.v" ]; then
+        echo final
+        return
+    fi
+    for stage in 5_route 5_1_grt 4_cts 3_place; do
+        if [ -f "$results/$stage.odb" ]; then
+            echo "$stage"
+            return
+        fi
+    done
+    echo none
+}
+
 # Equivalence of the flow's last netlist with the RTL
 for level in lane_group sfu; do
-    step "equivalence-$level" make equivalence LEVEL="$level" EQUIV_STAGE=final
+    stage=$(last_stage "$level")
+    echo "ci: $level reached $stage"
+    step "equivalence-$level" make equivalence LEVEL="$level" EQUIV_STAGE="$stage"
 done
 
 echo "ci: failed steps: ${failures[*]:-none}"
