@@ -25,6 +25,16 @@ define layout_image
 	$(VIEWER_EXE) -no_init -exit $(FLOW_SCRIPTS)/save_image.tcl
 endef
 
+# Clock report of one corner on the open timer: $(call clock_report,DEF,SPEF,CORNER,LIBS,LEFS,SDC,REPORT)
+# The typical corner also bounds the clock pin slew; the others report it only
+define clock_report
+	CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$(3) CLOCK_LIBS="$(4)" CLOCK_LEFS="$(5)" CLOCK_SDC=$(6) CLOCK_REPORT=$(7) \
+	CLOCK_NAME=clk CLOCK_HELD_PORTS=scan_en CLOCK_SLEW_LIMIT=$$(test "$(3)" = typical && echo $(CLOCK_SLEW_LIMIT) || echo 1e9) \
+	CLOCK_PORT_SKEW_LIMIT=$(CLOCK_PORT_SKEW_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_PARASITICS=$(FLOW_SCRIPTS)/parasitics.tcl \
+	$(VIEWER_EXE) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/clock_report.tcl >$(7).log 2>&1; \
+	result=$$?; grep '^clock-report\|rror' $(7).log; test $$result -eq 0
+endef
+
 # Abstract of a hardened level on the place-and-route tool: $(call write_abstract_lef,ODB,LEF)
 define write_abstract_lef
 	mkdir -p $(dir $(2))
