@@ -193,8 +193,8 @@ early: $(CURDIR)/build/$(LEVEL)/early/$(LEVEL)_placed.def
 	@echo "early: $<"
 
 # The flow as CI runs it: the partition through detailed routing and its views, then the top through
-# placement, where its global routing still overflows (doc/floorplan.rst)
-flow-ci: $(STAMPS_lane_group)/route abstract $(STAMPS_sfu)/place
+# detailed routing
+flow-ci: $(STAMPS_lane_group)/route abstract $(STAMPS_sfu)/route
 	$(MAKE) --no-print-directory images LEVEL=lane_group
 	$(MAKE) --no-print-directory images LEVEL=sfu
 

@@ -31,7 +31,9 @@ sources the sign-off helper (``/opt/signoff/sdc.tcl``) and applies
 ``at_mean_arrival`` to every port delay. Before the clock tree that is the
 ideal clock, and after it the delay is referred to the register whose arrival
 is nearest the mean. The flow therefore reads the SDC again after the clock
-tree, before timing repair.
+tree, before timing repair, and once more before a last hold repair, because
+the repair moves the mean and with it the reference register. At the top a
+port's hold slack moved by 20 ps with that choice.
 
 Top-level budgets
 -----------------
@@ -71,6 +73,17 @@ held data under a four-phase request, so they are bounded by a
 ``set_max_delay`` of 709 ps with the clock latency ignored, and their hold
 checks are cut. The sensor's ``droop_alert`` has no timing arc, and the wire
 from it to the capture stage has the same 709 ps bound.
+
+``rst_n`` also enters the ``ring_clk`` domain directly, at the first stage of
+the ring side's reset synchronizer (``u_ring_registers.u_reset_sync``). That
+path has a bound of its own, a ``set_max_delay`` of 709 ps from the port with
+the clock latency ignored, and its hold check is cut. Note that the timer
+still counts the clock latency at the port's reference register into the
+input arrival, because the port's ``clk`` budget counts from the mean clock
+arrival. After the clock tree that is about 590 ps at the slow corner, so the
+path reads about 400 ps short of the bound although the wire itself takes
+under 200 ps. You can see this with ``report_checks -to`` the synchronizer,
+where the reference register's clock path stands ahead of the input delay.
 
 Lane-group budgets
 ------------------

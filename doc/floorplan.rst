@@ -20,9 +20,9 @@ whole die. Macro areas are those of their LEF views.
    * - Content
      - Count
      - Area (um2)
-   * - ``lane_group`` standard cells (28,737 a group)
+   * - ``lane_group`` standard cells (28,282 a group)
      - 4
-     - 16,929.3
+     - 16,724.8
    * - ``fakeram_256x64`` (16.72 x 42 um)
      - 32
      - 22,471.7
@@ -30,8 +30,8 @@ whole die. Macro areas are those of their LEF views.
      - 32
      - 11,235.8
    * - ``sfu`` standard cells
-     - 21,694
-     - 3,273.0
+     - 21,405
+     - 3,265.5
    * - ``fakeregfile_64x64`` (8.36 x 28 um)
      - 17
      - 3,979.4
@@ -40,13 +40,13 @@ whole die. Macro areas are those of their LEF views.
      - 192.0
    * - Total
      -
-     - 58,081.2
+     - 57,869.2
 
 Recompute this table from ``build/lane_group/synth/cell_usage.txt`` and
 ``build/sfu/synth/cell_usage.txt`` after each change of the RTL.
 
-At the specification's 62% this content needs 93,679 um2, a die of 572.67 x
-163.62 um. That outline cannot hold the lane groups. The sensor keep-out must
+At the specification's 62% this content needs 93,337 um2, a die of 571.58 x
+163.31 um. That outline cannot hold the lane groups. The sensor keep-out must
 lie at the die center inside the hub, so the west half of the die must hold
 the west bar, two groups, channel A and the hub's share west of the sensor
 center:
@@ -54,9 +54,9 @@ center:
 .. code-block:: text
 
    W / 2 = west bar + 2 x group + channel A + west part of the hub
-         = 44.064 + 2 x group + 5.184 + 11.1
+         = 44.064 + 2 x group + 6.048 + 11.1
 
-At W = 572.67 um a group may be 113 um wide, and still under 116 um with a
+At W = 571.58 um a group may be 112 um wide, and still under 116 um with a
 west bar of 38.4 um. Its four lane pairs take
 4 x (16.72 + 8.36) = 100.32 um of each SRAM row, which leaves four pin
 channels of at most 3.84 um. Such a channel has 106 M3 and 80 M5 tracks
@@ -67,7 +67,7 @@ the group above 100%).
 The group width is therefore set by its pin channels, and the die follows
 from the group and the west bar. The outline is 621.81 x 177.66 um (658 rows
 of 0.27 um, 11,515 sites of 0.054 um), 3.5 times as long as it is high. It is
-110,471 um2, and the flat utilization at the floorplan is 52.6%. Reaching 62%
+110,471 um2, and the flat utilization at the floorplan is 52.4%. Reaching 62%
 needs either fewer pins per channel (fewer lanes, or SRAMs of another shape)
 or content in the east half that matches the west bar.
 
@@ -127,24 +127,26 @@ so the operand and result buses taper towards the east end.
    * - West bar
      - 0 to 44.064
      - 44.064
-     - Port registers, sequencer, 9 queue SRAMs in two columns
+     - Port registers, sequencer, near half of the operand queue with 9
+       queue SRAMs in two columns, return stages of groups 0 and 1
    * - ``u_group0``
      - 44.064 to 169.344
      - 125.280
      - Lanes 0 to 7 of each pass
    * - Channel A
-     - 169.344 to 174.528
-     - 5.184
-     - Return stages of groups 2 and 3, repeaters
+     - 169.344 to 175.392
+     - 6.048
+     - Repeaters
    * - ``u_group1``
-     - 174.528 to 299.808
+     - 175.392 to 300.672
      - 125.280
      -
    * - Hub
-     - 299.808 to 360.720
-     - 60.912
-     - Sensor at the die center, 8 queue SRAMs in two columns, far issue
-       registers, ring registers, sensor control
+     - 300.672 to 360.720
+     - 60.048
+     - Sensor at the die center, far half of the operand queue (transport
+       register and 8 queue SRAMs in two columns), return stages of groups
+       2 and 3, ring registers, sensor control
    * - ``u_group2``
      - 360.720 to 486.000
      - 125.280
@@ -166,18 +168,23 @@ The west bar is set first. Its nine queue SRAMs stand in two columns (16.72
 um, five and four macros high), with about 2,440 um2 of port, sequencer,
 queue and return registers and their logic beside them. The port input
 registers also need hold buffers, because the operand inputs have a minimum
-delay of 0 (about 4,900 buffers, 430 um2). At 38.4 um the bar was 57% full
+delay of 0 and the reference register of the port budgets is clocked up to
+60 ps before them at the fast corner with derates. Hold repair after the
+tree takes the HB delay cells for them (``HOLD_DELAY_CELLS``), about 2,950
+cells, where plain buffers took about 5,800. At 38.4 um the bar was 57% full
 before port buffers and repair, and hold repair could not place its buffers
 there (RSZ-9481, rows packed). At 44.064 um the same content fills about 59%
-of the bar after repair. The channels are 5.184 um,
-under the 12 um limit. Groups 0 and 1 stand from the west bar, groups 3 and 2
+of the bar after repair. Channel B is 5.184 um. Channel A is 6.048 um, the
+most that the hub's room west of the sensor allows, because the repeaters of
+the buses to and from the hub stand there and the wires down to group 1's
+pins pass through it. Both are under the 12 um limit. Groups 0 and 1 stand from the west bar, groups 3 and 2
 from the east bar, and the hub takes what is left. Group origins lie on a
 0.432 um grid, a multiple of the site width and of the M3, M4 and M5 track
 pitches, so the groups' pins stay on the top's tracks. Groups sit at
 y = 2.976 um, centred in the die height.
 
 The die center is at x = 310.905 um. The sensor keep-out (20 x 24 um) spans
-x = 300.9 to 320.9 um, inside the hub with 1.1 um to spare on its west side.
+x = 300.9 to 320.9 um, inside the hub with 0.2 um to spare on its west side.
 The hub is wider east of the sensor, because the west bar is wider than the
 east bar. That part holds the eight hub SRAMs in two columns, back to back,
 with their pins facing the sensor side and group 2.
@@ -185,30 +192,34 @@ with their pins facing the sensor side and group 2.
 The top's cells are held in their strips by placement regions during global
 placement (``flow/sfu/fences.tcl``). The script finds each unit's registers
 and macros by their hierarchical names, and gives each unnamed gate the strip
-of its neighbours where they all agree, or else the strip of most of them.
-Every cell must have a strip, because the placer keeps a cell that belongs to
+of its neighbours where they all agree, or else the strip of most of the
+cells on its nets. The groups vote too: groups 0 and 1 for the west bar,
+groups 2 and 3 for the hub. Without that, the enable buffers of the far
+return stages, whose only nets lead to group 3's pin and to 256 hub
+registers, fell to the west bar, and the path from group 3 to the hub ran
+through it (-426 ps after the tree). Every cell must have a strip, because the placer keeps a cell that belongs to
 no region out of all regions, and the strips cover the top's whole free
 area. For the same reason the ports are buffered only after global placement,
 and the regions are removed before repair (``flow/sfu/post_global_place.tcl``),
 since tree and repair buffers join no region. The hard groups then keep most
-cells in their strip, but repair and legalization still move some, for
-example 112 of the 514 return registers of channel A.
+cells in their strip.
 
 .. list-table::
    :header-rows: 1
 
    * - Instances
      - Strip
-   * - ``u_port_in``, ``u_port_out``, ``u_sequencer`` (but its far issue
-       registers), ``u_queue`` (but ``u_far`` and the far fields),
-       ``u_droop_capture``, the west return stages of groups 0 and 1,
-       ``u_reset``, and the command crossing and stall-enable synchronizer of
-       ``u_ring_registers``
+   * - ``u_port_in``, ``u_port_out``, ``u_sequencer``, ``u_queue`` (but
+       ``u_far_transport`` and ``u_far``), ``u_droop_capture``, the return
+       stages ``u_west_first`` and ``u_west_second`` of groups 0 and 1,
+       ``u_reset`` (but its hub and group 2 and 3 copies), and in
+       ``u_ring_registers`` the command crossing, the stall-enable
+       synchronizer and the clk side of the status crossing (``request``,
+       ``held_status``, ``u_acknowledge_sync``)
      - West bar
-   * - ``u_return`` stages ``u_channel_a``
-     - Channel A
-   * - ``u_queue.u_far``, ``u_queue.far_*``, ``u_sequencer.far_*``,
-       ``u_return`` stages ``u_hub``, the rest of ``u_ring_registers``,
+   * - ``u_queue.u_far_transport``, ``u_queue.u_far``, the return stages
+       ``u_hub`` of groups 2 and 3, ``u_reset.rst_hub_n`` and
+       ``u_reset.rst_group_n[3:2]``, the rest of ``u_ring_registers``,
        ``u_sensor_control``
      - Hub
    * - ``u_ring_node``
@@ -252,15 +263,67 @@ The logic band between the rows is 83.6 um high after the 2 um row halo, or
 The SRAMs hang on the register tree. Their clock pins are detached before the
 tree is built (``flow/scripts/pre_cts.tcl``), so that no macro tree of their
 own clocks them apart from the registers. After the tree each pin gets a
-buffer of its own, a copy of the nearest ungated leaf buffer, driven from that
-leaf buffer's input net (``flow/scripts/post_cts.tcl``). The SRAM is then one
-buffer deep like the registers beside it. Hanging the pins on the leaf nets
-themselves loaded those leaves with the macro pin and 30 to 60 um of wire, and
-the registers on them were clocked up to 510 ps after the clock pin (WNS
--96 ps after routing, 6,378 hold buffers). With the own buffers the latest
-register is clocked at 272 ps, the routed WNS is +15 ps, and 4,347 hold
-buffers remain. The queue SRAMs of
-the top are treated the same way.
+buffer of its own (``BUFx8_ASAP7_75t_R``, ``SRAM_CLOCK_BUFFER``), beside the
+nearest ungated leaf buffer and driven from that leaf buffer's input net
+(``flow/scripts/post_cts.tcl``). The SRAM is then one buffer deep like the
+registers beside it. Hanging the pins on the leaf nets themselves loaded those
+leaves with the macro pin and 30 to 60 um of wire, and the registers on them
+were clocked up to 510 ps after the clock pin (WNS -96 ps after routing, 6,378
+hold buffers, and a clock pin slew of 212 ps at the typical corner). The clock
+pin of an SRAM takes 25 fF, and a copy of the leaf buffer (``BUFx2`` or
+``BUFx4``) drove it with a slew of 200 ps at the slow corner and clocked the
+SRAMs up to 110 ps after the registers. The view then gave the group an
+insertion delay of 343 ps at the slow corner, against a mean of 260 ps at its
+registers, and the top balanced its own registers to the larger figure.
+
+.. list-table:: Clock of the routed group
+   :header-rows: 1
+
+   * - Figure
+     - Typical
+     - Slow
+     - Fast
+   * - Register clock pin slew, worst (ps)
+     - 32.8
+     - 46.6
+     - 27.2
+   * - Register latency, mean (ps)
+     - 182.5
+     - 259.7
+     - 139.1
+   * - Register latency, range (ps)
+     - 173.7 to 192.0
+     - 246.9 to 271.8
+     - 131.7 to 147.6
+   * - Port registers, furthest from the mean (ps)
+     - 9.6
+     - 12.1
+     - 8.5
+   * - SRAM clock pin slew, worst (ps)
+     - 68.4
+     - 81.8
+     - 62.0
+   * - SRAM clock pin latency, latest (ps)
+     - 224.9
+     - 316.7
+     - 175.9
+
+These come from ``make clock-report LEVEL=lane_group``, which times the final
+DEF with its extracted parasitics in the open timer, one corner a session,
+and fails if a register clock pin is slower than 60 ps at the typical corner
+or a port register lies more than 30 ps from the mean arrival. No register
+clock pin is driven by a clock gate directly: each of the 89 gated nets has
+its own buffers. The view's insertion delay is now 227 to 292 ps at the slow
+corner. The queue SRAMs of the top are treated the same way.
+
+The top's tree builder balances each group's clock pin by the insertion delay
+of the view, so the top's registers wait for the groups' registers. In the
+routed top the group clock pins are reached at 217 to 237 ps at the slow
+corner and the top's registers at 538 ps on average, 313 ps later, which is
+the view's largest insertion with the 5% derate. The groups' own registers
+are clocked about 45 ps earlier than the top's, because the view's largest
+path, not its mean, is balanced. Paths into the groups lose that margin
+(``in_mask`` of group 1 at -30 ps) and paths out of them gain it.
 
 Pins
 ----
@@ -278,10 +341,17 @@ The top's west edge carries 2,133 pins, ordered by vector lane from north to
 south in the same way, with the operation and result fields between lanes 15
 and 16. They alternate between M4 and M6 at an even pitch over the edge. The
 ring pins are on M5 at the north edge, ending 8 um from the east end, with
-``ring_clk`` and ``ring_rst_n`` among them. ``clk`` and ``rst_n`` are at the
-north edge center, above the hub. The scan pins of chains 0 to 31 are on M5
-at the south edge, in the strip just west of their group, and the top's
-chains 32 to 39 are under the west bar and chain 40 under the east bar.
+``ring_clk`` and ``ring_rst_n`` among them. ``clk`` is at the north edge
+center, above the hub, so that the tree reaches both ends alike. ``rst_n`` is
+at the north edge above the middle of the west bar, where the registers that
+sample it stand. The scan pins of chains 0 to 31 are on M5 at the south edge,
+in the strip just west of their group, and chain 40 is under the east bar.
+The top's ``clk`` chains 32 to 39 are cut into equal slices by x when they
+are stitched, so their pins are placed after the regions
+(``flow/sfu/scan_pins.tcl``), under the ends of the slice that each chain
+will take. The west bar holds about 70% of those flops and the hub the rest,
+so chains 37 to 39 end in the hub. With all eight under the west bar, the
+chains of the hub ended 270 um from their ``scan_out`` pin (-59 ps).
 
 Routing over the groups
 -----------------------
@@ -301,27 +371,61 @@ on M6 (``make m6-use``, ``build/sfu/reports/m6_use.txt``):
      - Free tracks
      - Use
    * - ``u_group0``
-     - 2,049
+     - 1,545
      - 2,523
-     - 81%
+     - 61%
    * - ``u_group1``
-     - 1,358
+     - 1,088
      - 2,523
-     - 54%
+     - 43%
    * - ``u_group2``
-     - 621
+     - 612
      - 2,523
-     - 25%
+     - 24%
    * - ``u_group3``
-     - 91
+     - 82
      - 2,523
-     - 4%
+     - 3%
 
 Group 0 carries the operands and results of groups 1 to 3, the far half of
-the port data and the far results on their way to the west bar. Its crossing
-nets were 1,763 at the clock tree, and repair buffers split more of them
-before routing. The global router gives M6 and M7 an adjustment of 0.05 and
-M2 to M5 one of 0.15 (``flow/sfu/fastroute.tcl``).
+the port data on its way to the hub and the far results on their way to the
+west bar. The global router gives M6 and M7 an adjustment of 0.05 and M2 to
+M5 one of 0.15 (``flow/sfu/fastroute.tcl``).
+
+Global routing of the top first overflowed at the west bar's east edge, where
+2,837 nets crossed 2,768 tracks, with 2,049 nets on M6 over group 0 and a
+total overflow of 12,561 tracks. The wires themselves were not the cause.
+The return stages of groups 2 and 3 in channel A and the far issue logic
+took their enables through the west bar, repair split every bus net over
+group 0 into buffered pieces, and the port registers' hold repair put about
+5,800 buffers into the strip between the west edge and the SRAM columns,
+which was then 81% full. The table gives the steps that took the route to
+its present state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Effect at global routing
+   * - New hierarchy: the far transport register, far bank and far return
+       stages in the hub, channel A with repeaters only; the groups vote for
+       the strip of their gates
+     - overflow 769 tracks, 2 edges short; worst area channel A at group
+       1's pins (147%)
+   * - Channel A 6.048 um, HB delay cells for hold repair (2,900 hold
+       buffers in place of 5,800)
+     - overflow 177 tracks, 1 edge short
+   * - M2 to M5 adjustment 0.10 in place of 0.15
+     - fails, 71 edges short across the west edge strip
+   * - West SRAM columns 1.296 um east of the bar's middle
+     - 0 to 2 edges short; worst area 145% at group 0's south-west corner
+
+The strip between the west edge and the SRAM columns is the limit: it holds
+the 2,133 port pins, their buffers and registers, the port registers' hold
+buffers and the wires to the west column's SRAM pins, and it crosses
+1,800 nets over 1,807 tracks at its middle with the columns centred. Moving
+the columns east widens it by 1.3 um and narrows the strip between the
+columns and group 0, which holds the return stages of groups 0 and 1.
 
 The slivers above and below the groups (2.98 um) carry no rows. With rows
 there, repair and hold buffers filled them (5,561 cells), and global routing

@@ -45,6 +45,7 @@ export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 # Clock tree: SRAMs on the register tree, repair against the budgets after it
 export SRAM_MASTERS = fakeram_256x64 fakeram7_256x32
 export TREE_CLOCK_PORT = clk
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -43,10 +43,14 @@ if {[llength $::sram_clock_pins] && [llength $drivers] == 0} {
   error "sram clocks: no ungated leaf of $::env(TREE_CLOCK_PORT) found"
 }
 
-# Give each SRAM clock pin a buffer of its own, a twin of the nearest leaf buffer on that buffer's input net
-# and placed beside it, so that the SRAM is clocked with the registers and no leaf carries the macro's pin
-# and wire
+# Give each SRAM clock pin a buffer of its own on the input net of the nearest leaf buffer, placed beside
+# that leaf, so that the SRAM is clocked with the registers and no leaf carries the macro's pin and wire.
+# The buffer is SRAM_CLOCK_BUFFER, because a twin of the leaf (BUFx2 or BUFx4) drove the 25 fF clock pin
+# over 30 to 60 um with a slew of 200 ps at the slow corner, and the SRAMs then came 110 ps after the
+# registers.
 set dbu [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+if {$master eq "NULL"} { error "sram clocks: no cell $::env(SRAM_CLOCK_BUFFER)" }
 set index 0
 foreach iterm $::sram_clock_pins {
   set box [$iterm getBBox]
@@ -63,7 +67,7 @@ foreach iterm $::sram_clock_pins {
     }
   }
   set parent [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$index"]
+  set buffer [odb::dbInst_create $block $master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_net_$index"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
@@ -72,7 +76,7 @@ foreach iterm $::sram_clock_pins {
   set location [$best getLocation]
   $buffer setLocation [lindex $location 0] [lindex $location 1]
   $buffer setPlacementStatus PLACED
-  puts "sram clocks: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] ([[$best getMaster] getName]) from [$parent getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from the nearest leaf"
+  puts "sram clocks: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] from [$parent getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from that leaf"
   incr index
 }
 
@@ -82,6 +86,22 @@ read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 # Repair against the budgets that now follow the tree
-repair_timing_helper
+# HOLD_DELAY_CELLS are freed for hold repair alone, because repair_design took a delay cell for a buffer on
+# a long wire (578 ps of slew) when they were free in every step.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  repair_timing_helper -setup
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
+
+# Read the constraints once more and repair hold again, because the repair moves the mean arrival and with
+# it the reference register of the port budgets. At the top a port's hold slack changed by 20 ps with it.
+read_sdc $::env(LEVEL_SDC)
+repair_timing_helper -hold
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 detailed_placement
 check_placement -verbose

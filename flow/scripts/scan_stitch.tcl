@@ -47,7 +47,7 @@ proc second_stage {inst} {
         set master [[$reader getMaster] getName]
         if {$reader eq $inst || ![$load isInputSignal]} continue
         if {[string match SDF* $master] && [[$load getMTerm] getName] eq "D"} { return $reader }
-        if {[regexp {^(INV|BUF)} $master]} { lappend next_nets [[$reader findITerm Y] getNet] }
+        if {[regexp {^(INV|BUF|HB)} $master]} { lappend next_nets [[$reader findITerm Y] getNet] }
       }
     }
     set nets $next_nets

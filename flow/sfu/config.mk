@@ -46,6 +46,16 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(FLOW_DIR)/sfu/fastroute.tcl
 
+# Timing is repaired after the tree; the repair after global routing had not ended its first pass over the
+# top's 53,000 nets in 15 minutes
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Final report and GDS: resistance of the M8 and M9 straps, the partition's GDS, and the queue SRAMs and the
+# sensor, which have none
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/sfu/pre_final_report.tcl
+export ADDITIONAL_GDS = $(PARTITION_DIR)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*|thermal_droop_sensor
+
 # Placement and scan: own clk chains 32 to 39, one ring_clk chain 40
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sfu/post_global_place.tcl
@@ -60,8 +70,12 @@ export SCAN_UNSCANNED = u_capture
 # Clock tree: queue SRAMs on the register tree, repair against the budgets after it
 export SRAM_MASTERS = fakeregfile_64x64
 export TREE_CLOCK_PORT = clk
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Delay cells for hold repair after the tree: the port registers' hold took about 5,800 buffers without them
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 export SETUP_SLACK_MARGIN = 0

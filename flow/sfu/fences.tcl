@@ -15,28 +15,35 @@ set strips [dict create \
   channel_b [lrange $edges 6 7] east [lrange $edges 8 9]]
 
 # Map each unit's registers and macros to its strip, from the RTL hierarchy; the first match wins
-# The far issue valid, pass and fields sit in the hub beside the far operands, because they drive groups 2 and 3.
-# The command crossing and the stall-enable synchronizer sit beside the sequencer, which decodes their clk-side
-# outputs in the same cycle, and the reset copies beside their main users.
+# The far half of the operand queue (its transport register and bank) and the far return stages sit in the
+# hub, beside groups 2 and 3. The command crossing, the stall-enable synchronizer and the clk side of the
+# status crossing sit beside the sequencer, which they serve in the same cycle, and each reset copy beside
+# its users.
+# Channel A holds no registers, only the repeaters that repair puts on the wires across it.
 set units {
+  {^u_reset\.rst_hub_n}                        hub
+  {^u_reset\.rst_group_n\\?\[[23]\\?\]}       hub
   {^u_reset\.}                                 west
   {^u_ring_registers\.u_command_crossing\.}    west
   {^u_ring_registers\.u_stall_enable_sync\.}   west
-  {^u_sequencer\.far_}                         hub
+  {^u_ring_registers\.u_status_crossing\.(request|held_status|u_acknowledge_sync)} west
   {^u_sequencer\.}                             west
+  {^u_queue\.u_far_transport\.}                hub
   {^u_queue\.u_far\.}                          hub
-  {^u_queue\.far_}                             hub
   {^u_queue\.}                                 west
   {^u_port_in\.}                               west
   {^u_port_out\.}                              west
   {^u_droop_capture\.}                         west
-  {^u_return\.gen_group\\?\[[01]\\?\]\.}       west
+  {^u_return\..*\.u_west_}                     west
   {^u_return\..*\.u_hub\.}                     hub
-  {^u_return\..*\.u_channel_a\.}               channel_a
   {^u_ring_registers\.}                        hub
   {^u_sensor_control\.}                        hub
   {^u_ring_node\.}                             east
 }
+
+# Let the groups vote for the gates at their pins: groups 0 and 1 trade with the west bar, groups 2 and 3
+# with the hub. They join no region.
+set group_strips {u_group0 west u_group1 west u_group2 hub u_group3 hub}
 set strip_of {}
 set seeds 0
 foreach inst [$block getInsts] {
@@ -50,6 +57,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "fences: $seeds registers and macros matched by hierarchy"
+dict for {name strip} $group_strips { dict set strip_of [$block findInst $name] $strip }
 
 # Give each unnamed gate the strip of its neighbours, where they all agree, over nets of small fanout
 set neighbours {}
@@ -81,13 +89,19 @@ for {set round 0} {$round < 16} {incr round} {
 }
 puts "fences: [expr {[dict size $strip_of] - $seeds}] gates joined their neighbours' strip in $round rounds"
 
-# Give each gate between strips the strip that most of its neighbours are in, and the west bar if none is
-# known, because the placer keeps cells outside every region out of all of them
+# Give each gate between strips the strip that most of the cells on its nets are in, nets of any fanout
+# counted, and the west bar if none is known, because the placer keeps cells outside every region out of
+# all of them. An enable buffer of a far return stage has only nets to hundreds of hub registers.
 set split 0
 foreach inst $open {
   set votes {}
-  foreach other [dict get $neighbours $inst] {
-    if {[dict exists $strip_of $other]} { dict incr votes [dict get $strip_of $other] }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [dict exists $strip_of $cell]} { dict incr votes [dict get $strip_of $cell] }
+    }
   }
   set best west
   set best_count 0

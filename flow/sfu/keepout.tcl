@@ -24,13 +24,17 @@ foreach iterm [$sensor getITerms] {
 set corridor_left [expr {$pin_left - $dbu}]
 set corridor_right [expr {$pin_right + $dbu}]
 
+# Stop the blockage under the pin row 0.2 um short of the pins, because one that abutted them broke M4
+# spacing and shorted the via enclosures on M5 at every pin
+set pin_guard [expr {$pin_bottom - round(0.2 * $dbu)}]
+
 # Block signal routing on M1 to M6 over the sensor and its halo, except the corridor on M4 and M5
 foreach name {M1 M2 M3 M4 M5 M6} {
   set layer [$tech findLayer $name]
   if {$name in {M4 M5}} {
-    odb::dbObstruction_create $block $layer $left $bottom $right $pin_bottom
-    odb::dbObstruction_create $block $layer $left $pin_bottom $corridor_left $top
-    odb::dbObstruction_create $block $layer $corridor_right $pin_bottom $right $top
+    odb::dbObstruction_create $block $layer $left $bottom $right $pin_guard
+    odb::dbObstruction_create $block $layer $left $pin_guard $corridor_left $top
+    odb::dbObstruction_create $block $layer $corridor_right $pin_guard $right $top
   } else {
     odb::dbObstruction_create $block $layer $left $bottom $right $top
   }

@@ -29,14 +29,17 @@ proc place {inst x y orient} {
 # Groups 0 and 1 stand from the west bar, groups 3 and 2 from the east bar, and the hub takes the rest.
 set west_bar 44.064
 set east_bar 5.184
-set channel 5.184
+# Channel A is as wide as the hub's room west of the sensor allows, because the repeaters of the buses to
+# the hub and the wires down to group 1's pins crowd it
+set channel_a 6.048
+set channel_b 5.184
 set group_width [expr {[[[instance $block u_group0] getMaster] getWidth] / double($dbu)}]
 set group_height [expr {[[[instance $block u_group0] getMaster] getHeight] / double($dbu)}]
 set group_y [snap [expr {$die_middle_y - $group_height / 2}] 0.048]
 set group_x(0) [snap [expr {$core_left + $west_bar}] $grid]
-set group_x(1) [snap [expr {$group_x(0) + $group_width + $channel}] $grid]
+set group_x(1) [snap [expr {$group_x(0) + $group_width + $channel_a}] $grid]
 set group_x(3) [expr {floor(($core_right - $east_bar - $group_width) / $grid) * $grid}]
-set group_x(2) [snap [expr {$group_x(3) - $channel - $group_width}] $grid]
+set group_x(2) [snap [expr {$group_x(3) - $channel_b - $group_width}] $grid]
 foreach group {0 1 2 3} {
   place [instance $block u_group$group] $group_x($group) $group_y R0
 }
@@ -79,14 +82,18 @@ set sram_width [expr {[[[lindex $queue_west 0] getMaster] getWidth] / double($db
 set sram_height [expr {[[[lindex $queue_west 0] getMaster] getHeight] / double($dbu)}]
 
 # Stack a column centred on the die, back to back with its neighbour, pins facing outwards
+# Leave four M4 tracks between the macros, because their M4 shapes 0.032 um apart broke M4 spacing.
 proc column {insts x orient middle height} {
-  set y [snap [expr {$middle - [llength $insts] * $height / 2}] 0.048]
+  set pitch [expr {(ceil($height / 0.048) + 4) * 0.048}]
+  set y [snap [expr {$middle - [llength $insts] * $pitch / 2}] 0.048]
   foreach inst $insts {
     place $inst $x $y $orient
-    set y [expr {$y + ceil($height / 0.048) * 0.048}]
+    set y [expr {$y + $pitch}]
   }
 }
-set west_column [snap [expr {$core_left + $west_bar / 2 - $sram_width}] $grid]
+# Set the west columns 1.3 um east of the bar's middle, because the strip at the west edge carries the 2,133
+# port pins and their registers, and global routing overflowed across its edges with the columns centred
+set west_column [snap [expr {$core_left + $west_bar / 2 - $sram_width + 1.296}] $grid]
 column [lrange $queue_west 0 4] $west_column R0 $die_middle_y $sram_height
 column [lrange $queue_west 5 8] [expr {$west_column + $sram_width}] MY $die_middle_y $sram_height
 set hub_column [snap [expr {$sensor_x + $sensor_width + $halo + 4.8}] $grid]

@@ -53,21 +53,25 @@ foreach pin $ring {
 }
 puts "pins: [llength $ring] ring pins on the north edge near the east end"
 
-# Main clock and reset at the north edge centre, above the hub
+# Main clock at the north edge centre, above the hub, so that the tree reaches both ends alike
 place_pin -pin_name clk -layer M5 -location [list $middle_x $die_top] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle_x + 2.0}] $die_top] -force_to_die_boundary
 
-# Scan on the south edge: each group's chains just west of the group, the top's chains under the bars and the hub
+# Reset at the north edge above the west bar, where the registers that sample it stand
+set group_west [[[instance $block u_group0] getBBox] xMin]
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$group_west / double($dbu) / 2}] $die_top] -force_to_die_boundary
+
+# Scan on the south edge: each group's chains just west of the group and the ring_clk chain under the east
+# bar; the top's clk chains follow the placement regions (scan_pins.tcl)
 set chains 0
 while {[has_port $block "scan_in\[$chains\]"]} { incr chains }
 for {set chain 0} {$chain < $chains} {incr chain} {
   if {$chain < 32} {
     set group [instance $block u_group[expr {$chain / 8}]]
     set x [expr {[[$group getBBox] xMin] / double($dbu) - 0.288 * (2 * ($chain % 8) + 2)}]
-  } elseif {$chain < $chains - 1} {
-    set x [expr {4.0 + ($chain - 32) * 4.0}]
-  } else {
+  } elseif {$chain == $chains - 1} {
     set x [expr {$die_right - 4.0}]
+  } else {
+    continue
   }
   place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0] -force_to_die_boundary
   place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$x + 0.288}] 0] -force_to_die_boundary
