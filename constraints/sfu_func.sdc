@@ -62,11 +62,5 @@ set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Bound rst_n into the ring side's reset synchronizer by one clk period, as an asynchronous input of that
-# domain, and cut its hold check
-set reset_sync [get_cells {u_ring_registers.u_reset_sync.first_stage*}]
-set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n] -to $reset_sync
-set_false_path -hold -from [get_ports rst_n] -to $reset_sync
-
 # Bound the wire from the sensor's asynchronous droop alert to its capture stage by one clk period
 set_max_delay 709 -ignore_clock_latency -from [get_pins u_sensor/droop_alert]

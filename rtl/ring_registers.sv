@@ -52,6 +52,7 @@ module ring_registers (
   logic [63:0]               table_data;
   logic                      clk_reset_seen_n;
   logic                      clk_in_reset;
+  logic                      clk_reset_copy_n;
   logic                      command_busy;
   logic                      launch_table_write;
   logic                      launch_error_clear;
@@ -134,12 +135,18 @@ module ring_registers (
     .command_done   (command_done)
   );
 
+  // Register the clk domain reset beside its pin before it crosses, so
+  // that the crossing starts at a clk register like the others
+  always_ff @(posedge clk) begin
+    clk_reset_copy_n <= rst_n;
+  end
+
   // Bring the clk domain reset and status across
   sync_cell #(
     .WIDTH (1)
   ) u_reset_sync (
     .clk (ring_clk),
-    .d   (rst_n),
+    .d   (clk_reset_copy_n),
     .q   (clk_reset_seen_n)
   );
 

@@ -26,6 +26,7 @@ set units {
   {^u_reset\.}                                 west
   {^u_ring_registers\.u_command_crossing\.}    west
   {^u_ring_registers\.u_stall_enable_sync\.}   west
+  {^u_ring_registers\.clk_reset_copy_n}        west
   {^u_ring_registers\.u_status_crossing\.(request|held_status|u_acknowledge_sync)} west
   {^u_sequencer\.}                             west
   {^u_queue\.u_far_transport\.}                hub
