@@ -47,4 +47,6 @@ model = ["sim/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "thermal_droop_sensor"
+lef = "views/sensor/thermal_droop_sensor.lef"
+lib = { slow = "views/sensor/thermal_droop_sensor_slow.lib", typical = "views/sensor/thermal_droop_sensor_typical.lib", fast = "views/sensor/thermal_droop_sensor_fast.lib" }
 model = ["sim/thermal_droop_sensor.sv"]
