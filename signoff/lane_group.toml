@@ -3,8 +3,8 @@ design = "designs/lane_group.json"
 
 [files]
 synth = "build/lane_group/synth/lane_group.v"
-def = "build/lane_group/results/6_final.def"
-gds = "build/lane_group/results/6_final.gds"
+def = "build/lane_group/results/asap7/lane_group/base/6_final.def"
+gds = "build/lane_group/results/asap7/lane_group/base/6_final.gds"
 
 [[mode]]
 name = "func"

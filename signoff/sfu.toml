@@ -29,7 +29,7 @@ model = ["sim/fakeram7_256x32.sv"]
 [[macro]]
 name = "lane_group"
 lef = "build/lane_group/results/lane_group.lef"
-gds = "build/lane_group/results/6_final.gds"
+gds = "build/lane_group/results/asap7/lane_group/base/6_final.gds"
 lib = { slow = "build/lane_group/results/lane_group_slow.lib", typical = "build/lane_group/results/lane_group_typical.lib", fast = "build/lane_group/results/lane_group_fast.lib" }
 
 [[macro]]
