@@ -96,7 +96,7 @@ def flow_settings(level):
         "PLATFORM_DIR": PLATFORM_DIR,
         "PROJECT_DIR": ROOT,
         "FLOW_DIR": os.path.join(ROOT, "flow"),
-        "PARTITION_DIR": os.path.join(ROOT, "build", "lane_group", "abstract"),
+        "PARTITION_DIR": os.path.join(ROOT, "build", "lane_group", "results"),
     }
     fixed = set(values)
     text = open(path).read().replace("\\\n", " ")
