@@ -150,7 +150,11 @@ capacity, credits stop because nothing leaves the queue, and table-write
 slots still issue. ``CONTROL.droop_stall_enable`` low turns the stall off.
 ``DROOP_COUNT`` counts the rising edges of the synchronized alert, so it
 agrees with the number of stalls. Pulses that arrive while an earlier one is
-still held merge into one stall and one count.
+still held merge into one stall and one count. An alert that falls at least
+two ``clk`` cycles before ``rst_n`` is first sampled high is cleared by the
+reset and leaves no stall and no count. One that falls later can still be
+caught, and it then stalls issue and is counted once after the reset, like
+any other alert.
 
 Resets
 ------

@@ -142,11 +142,11 @@ package sfu_reference_pkg;
     return 1;
   endfunction
 
-  // Datapath result for given table words
-  function automatic logic [31:0] datapath(logic [1:0] func, logic [31:0] operand,
-                                           logic [63:0] main_word, logic [31:0] offset_word);
+  // Fixed-point sum of the datapath in units of 2^-35, and the exponent field P
+  function automatic logic [43:0] datapath_sum(logic [1:0] func, logic [31:0] operand,
+                                               logic [63:0] main_word, logic [31:0] offset_word,
+                                               output int exponent_field);
     logic [22:0] fraction;
-    int exponent_field;
     logic [17:0] multiplier;
     logic [35:0] base;
     logic signed [27:0] slope;
@@ -154,6 +154,34 @@ package sfu_reference_pkg;
     logic signed [63:0] addend;
     logic signed [63:0] product;
     logic signed [63:0] total;
+
+    reduce(func, operand, fraction, exponent_field);
+    multiplier = func == 2'd3 ? fraction[17:0] : {1'b0, fraction[16:0]};
+    base = main_word[63:28];
+    slope = main_word[27:0];
+    offset = offset_word[8*func+:8];
+    if (func == 2'd1)
+      addend = (64'(signed'(exponent_field)) <<< 35) + 64'({29'd0, base[34:0]});
+    else
+      addend = 64'({28'd0, base});
+    product = 64'(slope) * 64'({46'd0, multiplier});
+    total = addend + (product >>> 14) + (64'(offset) <<< 14);
+    return total[43:0];
+  endfunction
+
+  // Leading-one position of the normalizer's magnitude, -1 for a zero magnitude
+  function automatic int leading_position(logic [43:0] sum);
+    logic [42:0] magnitude = sum[43] ? ~sum[42:0] : sum[42:0];
+    for (int position = 42; position >= 0; position--)
+      if (magnitude[position])
+        return position;
+    return -1;
+  endfunction
+
+  // Datapath result for given table words
+  function automatic logic [31:0] datapath(logic [1:0] func, logic [31:0] operand,
+                                           logic [63:0] main_word, logic [31:0] offset_word);
+    int exponent_field;
     logic [43:0] sum;
     bit negative;
     logic [42:0] magnitude;
@@ -167,29 +195,14 @@ package sfu_reference_pkg;
     logic [22:0] stored;
     logic sign;
 
-    reduce(func, operand, fraction, exponent_field);
-    multiplier = func == 2'd3 ? fraction[17:0] : {1'b0, fraction[16:0]};
-    base = main_word[63:28];
-    slope = main_word[27:0];
-    offset = offset_word[8*func+:8];
-
-    // Sum in units of 2^-35
-    if (func == 2'd1)
-      addend = (64'(signed'(exponent_field)) <<< 35) + 64'({29'd0, base[34:0]});
-    else
-      addend = 64'({28'd0, base});
-    product = 64'(slope) * 64'({46'd0, multiplier});
-    total = addend + (product >>> 14) + (64'(offset) <<< 14);
-    sum = total[43:0];
+    sum = datapath_sum(func, operand, main_word, offset_word, exponent_field);
 
     // Normalize
     negative = sum[43];
     magnitude = negative ? ~sum[42:0] : sum[42:0];
-    if (magnitude == 0)
+    leading = leading_position(sum);
+    if (leading < 0)
       return 32'h0000_0000;
-    leading = 42;
-    while (!magnitude[leading])
-      leading--;
     normalized = magnitude << (42 - leading);
     kept = normalized[42:19];
     guard = normalized[18];

@@ -230,23 +230,86 @@
     settle();
     ring.write_register(REGISTER_CONTROL, 16'h0001, 0, status);
 
-    // rst_n clears the count, and a pulse inside it leaves no stall behind
-    progress("alert pulse inside rst_n");
+    // rst_n clears the capture, the stall and the count
+    progress("alert pulses inside rst_n, ending 1 to 6 cycles before its end");
+    for (int long_pulse = 0; long_pulse < 2; long_pulse++)
+      for (int cycles_left = 1; cycles_left <= 6; cycles_left++)
+        reset_with_alert(cycles_left, long_pulse);
+  endtask
+
+  // One alert pulse inside rst_n that falls in the cycle that ends a given number of edges
+  // before rst_n is first sampled high, then an operation in every cycle after the reset
+  // A pulse that falls at least two cycles before that edge must leave nothing behind. For a
+  // later one the interface leaves the outcome open, so it may cause at most one count, and
+  // its stall must agree with the count and end within the stall bound.
+  task automatic reset_with_alert(int cycles_left, bit long_pulse);
+    int ahead = long_pulse ? 3 : 0;
+    bit cleared = cycles_left >= 3;
+    int first_index;
+    int reset_end;
+    int gaps = 0;
+    int last_gap = 0;
+    realtime fall_time;
+    logic [15:0] count;
+    logic [5:0] status;
     fork
       operations.apply_reset(RESET_CYCLES);
       begin
-        clk_cycles(12);
-        #0.1;
+        wait (operations.reset_remaining > cycles_left + ahead);
+        wait (operations.reset_remaining == cycles_left + ahead - 1);
+        @(posedge clk);
+        #(real'(50 + $urandom_range(250)) / 1000.0);
         set_alert(1'b1);
-        #0.3;
+        if (long_pulse) begin
+          repeat (ahead)
+            @(posedge clk);
+          #(real'(50 + $urandom_range(400)) / 1000.0);
+        end
+        else
+          #(real'(60 + $urandom_range(250)) / 1000.0);
         set_alert(1'b0);
+        fall_time = $realtime;
+        if (!cleared)
+          add_disturbance(fall_time - 1.0, fall_time + 30.0 * clk_period);
+      end
+      begin
+        // Queue the stream ahead, to be sent from the first edge after the reset
+        wait (operations.reset_remaining > 0);
+        first_index = operations.issue_log.size();
+        for (int i = 0; i < 12; i++)
+          send_random(0);
       end
     join
-    traffic_on = 1;
-    clk_cycles(80);
-    traffic_on = 0;
-    settle();
-    ring.expect_register(REGISTER_DROOP_COUNT, 16'hFFFF, 16'h0000, "DROOP_COUNT after rst_n");
+    operations.drain();
+    reset_end = operations.reset_end_cycle;
+    check(operations.accept_log[first_index] == reset_end,
+          $sformatf("alert %0d cycles before the end of rst_n: first operation not taken at once",
+                    cycles_left));
+
+    // An empty issue edge with an operation waiting is a stall
+    for (int edge_cycle = reset_end + 2; edge_cycle < reset_end + 14; edge_cycle++)
+      if (edge_waiting(edge_cycle) && !edge_issued(edge_cycle)) begin
+        gaps++;
+        last_gap = edge_cycle;
+      end
+    ring_cycles(24);
+    ring.read_register(REGISTER_DROOP_COUNT, count, status);
+    progress($sformatf("%s pulse falling %0d cycles before the end of rst_n: %0d stalled edges, %s",
+                       long_pulse ? "long" : "short", cycles_left, gaps,
+                       $sformatf("DROOP_COUNT %0d", count)));
+    if (cleared)
+      check(gaps == 0 && count == 16'd0,
+            $sformatf("alert %0d cycles before the end of rst_n left %0d stalled edges, %s",
+                      cycles_left, gaps, $sformatf("DROOP_COUNT %0d", count)));
+    else
+      check(count <= 16'd1 && (gaps == 0 || count == 16'd1)
+            && (gaps == 0 || last_gap <= reset_end + 1 + STALL_BOUND),
+            $sformatf("alert %0d cycles before the end of rst_n left %0d stalled edges, %s",
+                      cycles_left, gaps,
+                      $sformatf("the last %0d after it, DROOP_COUNT %0d", last_gap - reset_end,
+                                count)));
+    ring.expect_register(REGISTER_STATUS, 16'h0004, 16'h0000,
+                         "STATUS.droop_stalled after the alert");
   endtask
 
   function automatic int period_ps();
@@ -416,19 +479,7 @@
     send_list(2'd2, operands);
     operations.drain();
 
-    // Results of every size reach the normalizer of every lane
-    progress("log2 near 1.0, every leading-one position");
-    for (int bit_index = 0; bit_index < 23; bit_index++) begin
-      operands.delete();
-      for (int lane = 0; lane < 32; lane++)
-        operands.push_back(32'h3F80_0000 + (32'h1 << ((bit_index + lane) % 23)));
-      send_list(2'd1, operands);
-      operands.delete();
-      for (int lane = 0; lane < 32; lane++)
-        operands.push_back(32'h3F80_0000 - (32'h1 << ((bit_index + lane) % 23)));
-      send_list(2'd1, operands);
-    end
-    operations.drain();
+    sweep_log2_shifts();
 
     progress("lane masks");
     for (int lane = 0; lane < 32; lane++)
@@ -466,6 +517,122 @@
     ring.load_entry(TABLE_MAIN, 63, sfu_reference_pkg::generated_main[63]);
     settle();
     check_idle("after the special values");
+  endtask
+
+  // Every normalization shift of a log2 sum, positive and negative, on every lane
+  // The generated tables give no log2 sum below about 2^12 in magnitude and none at 2^42,
+  // so three main entries are replaced and their quarters get a zero log2 offset. Two with a
+  // unit slope give a sum of r just above 1.0 and of r - 2^17 just below it, and one with the
+  // largest base and slope gives sums above 2^42 for the largest operands.
+  task automatic sweep_log2_shifts();
+    int segments [3];
+    logic [63:0] words [3];
+    logic [31:0] candidates [$];
+    logic [31:0] pool [$];
+    int pool_keys [$];
+    int found [$];
+    logic [31:0] operand;
+    logic [1023:0] data;
+    logic [7:0] main_index;
+    logic [7:0] offset_index;
+    logic [43:0] sum;
+    int exponent_field;
+    int position;
+    int sides;
+    int low;
+    bit raised;
+
+    segments = '{1 + $urandom_range(19), 21 + $urandom_range(19), 41 + $urandom_range(21)};
+    words[0] = {36'd0, 28'd16384};
+    words[1] = {36'h7_FFFE_0000, 28'd16384};
+    words[2] = {36'h7_FFFF_FFFF, 28'h7FF_FFFF};
+    progress($sformatf("log2 with unit slopes in segments %0d, %0d and %0d", segments[0],
+                       segments[1], segments[2]));
+    foreach (segments[i]) begin
+      ring.load_entry(TABLE_MAIN, 64 + segments[i], words[i]);
+      for (int quarter = 0; quarter < 4; quarter++)
+        ring.load_entry(TABLE_OFFSET, 4 * segments[i] + quarter,
+                        {32'd0, sfu_reference_pkg::generated_offset[4 * segments[i] + quarter]
+                                & 32'hFFFF_00FF});
+    end
+
+    // Operands next to 1.0 need every quarter of the first and last segment
+    for (int index = 0; index < 256; index++)
+      if ((index < 4 || index >= 252) && !table_offset_known[index])
+        ring.load_entry(TABLE_OFFSET, index, {32'd0, sfu_reference_pkg::generated_offset[index]});
+    ring.drain();
+
+    // Operands with the generated entries, near 1.0 and at every exponent
+    for (int shift = 0; shift < 23; shift++)
+      for (int i = 0; i < 4; i++) begin
+        low = i == 0 ? 0 : int'($urandom_range((1 << shift) - 1));
+        candidates.push_back(32'h3F80_0000 + (32'h1 << shift) + 32'(low));
+        candidates.push_back(32'h3F80_0000 - (32'h1 << shift) - 32'(low));
+      end
+    for (int biased = 1; biased < 255; biased++)
+      for (int i = 0; i < 3; i++)
+        candidates.push_back({1'b0, 8'(biased), 23'($urandom())});
+
+    // Operands with the raised entries
+    for (int shift = 0; shift < 17; shift++)
+      for (int i = 0; i < 4; i++) begin
+        low = (1 << shift) + int'($urandom_range((1 << shift) - 1));
+        candidates.push_back({1'b0, 8'd127, 6'(segments[0]), 17'(low)});
+        candidates.push_back({1'b0, 8'd126, 6'(segments[1]), 17'((1 << 17) - 1 - low)});
+      end
+    for (int i = 0; i < 8; i++)
+      candidates.push_back({1'b0, 8'd254, 6'(segments[2]), 17'($urandom_range(131071, 1))});
+
+    // Sort them by the sign and the leading-one position of the sum with the loaded words
+    foreach (candidates[i]) begin
+      operand = candidates[i];
+      if (!operand_loaded(2'd1, operand)
+          || !sfu_reference_pkg::table_indices(2'd1, operand, main_index, offset_index))
+        continue;
+      sum = sfu_reference_pkg::datapath_sum(2'd1, operand, table_main[main_index],
+                                            table_offset[offset_index][31:0], exponent_field);
+      position = sfu_reference_pkg::leading_position(sum);
+      if (position >= 0) begin
+        pool.push_back(operand);
+        pool_keys.push_back(43 * int'(sum[43]) + position);
+      end
+    end
+    for (int key = 0; key < 85; key++) begin
+      found = pool_keys.find_index(item) with (item == key);
+      check(found.size() > 0, $sformatf("bench error: no log2 operand with a %s sum at bit %0d",
+                                        key < 43 ? "positive" : "negative", key % 43));
+    end
+
+    // Rotate the positions across the lanes, so that every lane takes every one
+    progress("log2 sums at every leading-one position on every lane");
+    for (int negative = 0; negative < 2; negative++) begin
+      sides = negative ? 42 : 43;
+      for (int step = 0; step < sides; step++) begin
+        raised = 0;
+        for (int lane = 0; lane < 32; lane++) begin
+          position = (step + lane) % sides;
+          found = pool_keys.find_index(item) with (item == 43 * negative + position);
+          operand = 32'h3F80_0000;
+          if (found.size() > 0)
+            operand = pool[found[$urandom_range(found.size() - 1)]];
+          data[32*lane+:32] = operand;
+          if (operand[22:17] inside {segments})
+            raised = 1;
+        end
+        operations.send(data, 2'd1, 32'hFFFF_FFFF, 8'(tag_counter++), !raised);
+      end
+    end
+    operations.drain();
+
+    // Restore the generated entries
+    foreach (segments[i]) begin
+      ring.load_entry(TABLE_MAIN, 64 + segments[i],
+                      sfu_reference_pkg::generated_main[64 + segments[i]]);
+      for (int quarter = 0; quarter < 4; quarter++)
+        ring.load_entry(TABLE_OFFSET, 4 * segments[i] + quarter,
+                        {32'd0, sfu_reference_pkg::generated_offset[4 * segments[i] + quarter]});
+    end
+    ring.drain();
   endtask
 
   // Load every main entry, the first and last quarter of every segment, and all quarters of a few
