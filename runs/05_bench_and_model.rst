@@ -43,9 +43,41 @@ operation after such a reset used the new word but an operation 60 cycles
 later found the old word again (464 failed checks in ``reset_write``); both
 pass now.
 
-The mutant check passed its bars on the RTL before the hub offset, with three
-survivors: a leading-zero count bit in one lane's normalizer, the
-acknowledge condition inside the sequencer's reset branch, and the droop
-capture's reset. Not checked by the bench: the ``ERROR`` clear and an
-overflow in the same cycle, ``STATUS.table_write_pending`` reading 1, the
-16-bit wrap of ``DROOP_COUNT`` and scan (``scan_en`` is held low).
+Mutants
+-------
+
+The first mutant run on the RTL of the hub offset caught enough to pass its
+bars but left five survivors. Two showed real gaps in the bench. No loaded
+table gave every leading-one position of the log2 sum, so a stuck bit of one
+lane's leading-zero count went unseen, and no alert fell inside ``rst_n``, so
+the reset's clear of the droop capture went unseen. The special run now
+rewrites three log2 entries for a moment to reach every shift on all 32 lanes,
+and the droop run places alerts that fall 1 to 6 cycles before the reset
+ends. Both mutants are caught now, and each new check failed on a copy of
+the RTL with the fault switched in.
+
+.. code-block:: text
+
+    PASS  bench        14 of 14 items passed
+    PASS  mutants      all: 30 of 30 caught; control: 17 caught, 3 survived
+
+The three survivors change nothing at the ports under stimulus that the
+interface allows:
+
+- ``u_reset.rst_transport_n`` stuck high. The hub transport register reloads
+  on every edge from sequencer registers that the reset clears from its
+  second edge, and what it passes on is cleared by each group's own reset
+  copy before it reaches a table or the result path.
+- ``command_done`` inverted in the sequencer. At 8 lanes the table write
+  still issues exactly once in the cycle the request is seen; only the busy
+  window of the handshake gets about one ``ring_clk`` cycle shorter, which the
+  interface gives as approximate.
+- The next value of ``withdrawn`` inverted in the command crossing. It then
+  toggles while a command runs, and ``command_done`` always comes an odd
+  number of cycles after the start, when it is low, so every acknowledge
+  comes at the same edge.
+
+Not checked by the bench: the ``ERROR`` clear and an overflow in the same
+cycle, ``STATUS.table_write_pending`` reading 1, the 16-bit wrap of
+``DROOP_COUNT`` and scan (``scan_en`` is held low). A bench build now takes
+about 8.5 minutes of compilation, against 2 before the added stimulus.
