@@ -40,7 +40,7 @@ signoff_step() {
 # Lock, design and bench at both levels
 step lock signoff lock
 for level in lane_group sfu; do
-    step "function-$level" signoff_step "signoff/$level.toml" "$level-function" --only lock,design,bench,mutants
+    step "function-$level" signoff_step "signoff/$level.toml" "$level-function" --only lock,design,bench,coverage,mutants
 done
 
 # Unit tests and the error proof
