@@ -56,8 +56,8 @@ Placement and routing
 ---------------------
 
 Operations, results and ``credit_return`` are on the west edge, ordered by
-lane. ``clk`` and ``rst_n`` are on the north edge above the block's center,
-and the ring ports, ``ring_clk`` and ``ring_rst_n`` on the north edge near the
+lane. ``clk`` is on the north edge above the block's center and ``rst_n`` on
+the north edge above the west bar, and the ring ports, ``ring_clk`` and ``ring_rst_n`` on the north edge near the
 east end. The scan ports are on the south edge, each chain near its group.
 
 The block routes its signals on M1 to M7 and its supply grid on M8 and M9 over

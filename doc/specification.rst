@@ -111,9 +111,9 @@ behind the minimum lengths.
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
-``rst_n`` enters at the north edge center, above the hub. The top registers it
-beside the pin and sends registered copies to the west bar, the hub, the
-channels and the groups, and each group registers its own ``rst_n`` port once
+``rst_n`` enters at the north edge above the west bar, where its raw users
+are. The top registers it beside the pin and sends registered copies to the
+west bar, the hub, the channels and the groups, and each group registers its own ``rst_n`` port once
 more. The copies let the reset cross the die at one stage a cycle, but they
 make it a pipeline, which must lag neither the data nor the ports. Two rules
 follow.
@@ -546,17 +546,18 @@ Every group faces west, so the buses taper from west to east. A group takes
 268 wires (256 operand bits, 8 mask bits, function, valid, table write) and
 returns 257. Over ``u_group0`` the top routes those of groups 1 to 3 (about
 1,600 wires), over ``u_group1`` about 1,050 and over ``u_group2`` about 530.
-M6 is the only east-west layer free over a group and has about 2,600 free
-tracks there, so the fullest group is 62% used.
+M6 is the only east-west layer free over a group and has about 2,500 free
+tracks there. The routed top uses 61% of them over ``u_group0``.
 
 The west edge carries 2,133 signal pins (1,067 in, 1,065 out and
 ``credit_return``) on M4 and M6, about 0.09 um of edge a pin, ordered by lane
 so that an operand bit and its result bit sit together. The ring pins are on
-the north edge near the east end, ``clk`` and ``rst_n`` on the north edge
-above the hub, and the scan ports on the south edge near their chains.
+the north edge near the east end, ``clk`` on the north edge above the hub,
+``rst_n`` on the north edge above the west bar, and the scan ports on the
+south edge near their chains.
 
-The channels between groups are 8 um, under the limit of 12 um for a plain
-channel. The hub is wider, but it holds the sensor, 8 macros and the ring
+Channel A is 6.048 um and channel B 5.184 um, under the limit of 12 um for
+a plain channel. The hub is wider, but it holds the sensor, 8 macros and the ring
 logic, so it is not a plain channel. Its width follows from the west bar's,
 because the sensor keep-out must lie at the die center inside it.
 
