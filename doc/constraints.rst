@@ -35,6 +35,13 @@ tree, before timing repair, and once more before a last hold repair, because
 the repair moves the mean and with it the reference register. At the top a
 port's hold slack moved by 20 ps with that choice.
 
+The timer removes the clock path that the reference register shares with the
+port register (clock reconvergence pessimism), so the 5% derates apply only
+below the buffer where their clock paths part. At the top's slow corner that
+buffer is about 290 ps into a 570 ps insertion, and the credit was 42 ps on a
+result port. A port register clocked on the reference register's own
+branch therefore loses least to the derates.
+
 Top-level budgets
 -----------------
 
@@ -74,16 +81,11 @@ held data under a four-phase request, so they are bounded by a
 checks are cut. The sensor's ``droop_alert`` has no timing arc, and the wire
 from it to the capture stage has the same 709 ps bound.
 
-``rst_n`` also enters the ``ring_clk`` domain directly, at the first stage of
-the ring side's reset synchronizer (``u_ring_registers.u_reset_sync``). That
-path has a bound of its own, a ``set_max_delay`` of 709 ps from the port with
-the clock latency ignored, and its hold check is cut. Note that the timer
-still counts the clock latency at the port's reference register into the
-input arrival, because the port's ``clk`` budget counts from the mean clock
-arrival. After the clock tree that is about 590 ps at the slow corner, so the
-path reads about 400 ps short of the bound although the wire itself takes
-under 200 ps. You can see this with ``report_checks -to`` the synchronizer,
-where the reference register's clock path stands ahead of the input delay.
+``rst_n`` reaches the ``ring_clk`` domain through a ``clk`` register
+(``u_ring_registers.clk_reset_copy_n``, in the west bar) ahead of the ring
+side's reset synchronizer, so that crossing starts at a ``clk`` register and
+falls under the clock-to-clock bound above. The port itself has only its
+``clk`` budget.
 
 Lane-group budgets
 ------------------

@@ -213,7 +213,8 @@ cells in their strip.
        ``u_far_transport`` and ``u_far``), ``u_droop_capture``, the return
        stages ``u_west_first`` and ``u_west_second`` of groups 0 and 1,
        ``u_reset`` (but its hub and group 2 and 3 copies), and in
-       ``u_ring_registers`` the command crossing, the stall-enable
+       ``u_ring_registers`` the clk copy of the reset
+       (``clk_reset_copy_n``), the command crossing, the stall-enable
        synchronizer and the clk side of the status crossing (``request``,
        ``held_status``, ``u_acknowledge_sync``)
      - West bar
@@ -226,6 +227,18 @@ cells in their strip.
      - East bar
    * - ``u_fanout`` and other unnamed gates
      - the strip of their neighbours
+
+Before global placement, the register behind each west pin, and the
+inverter between them where there is one, is placed in the row nearest its
+pin, packed from x = 1.08 um, and fixed (``flow/sfu/port_registers.tcl``).
+That is 3,198 cells for 2,132 pins, within 7 um of the edge. They are
+released after global placement, so that legalization and repair may move
+them. Left to the placer, the port registers followed their logic rather
+than their pins: result registers stood up to 150 um from their pins, and
+the wire and its repeaters fell inside the 300 ps output budget
+(``res_data[654]``, -73.6 ps at the slow corner after extraction). At the
+pin, the same distance lies between the return stage and the port register,
+which has the full cycle.
 
 Lane group
 ----------
@@ -419,13 +432,23 @@ its present state.
      - fails, 71 edges short across the west edge strip
    * - West SRAM columns 1.296 um east of the bar's middle
      - 0 to 2 edges short; worst area 145% at group 0's south-west corner
+   * - Port registers fixed beside their pins during global placement
+     - fails, 52 edges short; worst area 164% on M6 between the west
+       columns and group 0
+   * - West SRAM columns 1.296 um west of the bar's middle
+     - 0 edges short, 1,180 tracks over the adjusted capacity; worst area
+       154% at group 0's west edge
 
-The strip between the west edge and the SRAM columns is the limit: it holds
-the 2,133 port pins, their buffers and registers, the port registers' hold
-buffers and the wires to the west column's SRAM pins, and it crosses
-1,800 nets over 1,807 tracks at its middle with the columns centred. Moving
-the columns east widens it by 1.3 um and narrows the strip between the
-columns and group 0, which holds the return stages of groups 0 and 1.
+While the placer chose the port registers' places, the strip between the
+west edge and the SRAM columns was the limit, because it carried the wires
+from the pins to registers anywhere in the bar (1,800 nets over 1,807 tracks
+at its middle with the columns centred). With the registers at their pins
+those wires are short, and the logic between them and group 0 gathers east of
+the columns instead. The columns therefore stand 1.3 um west of the bar's
+middle (x = 12.528 um), which leaves 14.8 um between them and group 0, where
+12.2 um overflowed. The port registers and their inverters fill x = 1.08 to
+6.8 um, and the rest of the strip holds the port buffers and the inputs'
+hold buffers.
 
 The slivers above and below the groups (2.98 um) carry no rows. With rows
 there, repair and hold buffers filled them (5,561 cells), and global routing
@@ -486,6 +509,14 @@ pin row. The corridor spans the signal pins plus 1 um on each side (12.0 um).
 Supply straps on M5 to M9 are built before the obstructions, so they still
 cross the sensor and reach its M5 supply pins.
 
+The sensor's signal pins are M4 shapes of the layer's width (0.024 um) and
+0.24 um long, on the M4 track 0.04 um below the north edge, with their
+middles on M5 tracks 0.576 um apart, like the pins of the kit's SRAMs. The
+macro is placed with its origin on the 0.048 um grid, where these offsets
+meet the top's tracks. With pins 0.072 um deep at the edge, a wire that ended
+on a pin formed a shape that was not a rectangle, which M4 forbids, and the
+router left one violation there.
+
 Power grid
 ----------
 
@@ -529,3 +560,77 @@ to M7 and from M8 to M9 use a wider cut pitch than the generator's default
 50 um pitch for each rail, with 16 um pads, and one VDD and one VSS bump
 directly over the sensor. The static drop is shared as 0.4% inside a group
 and 1.6% at the top.
+
+Top-level timing
+----------------
+
+The top's port paths were limited by where the placer put the port
+registers, not by the clock. Result registers stood up to 150 um from their
+pins, and the wire to the pin, with its repeaters, used up the 300 ps output
+budget. With the registers fixed at their pins during global placement (see
+Regions), the long wire moved to the path from the return stage to the port
+register, which has the full cycle. The select decode of the result registers
+(``field_pass`` to the enables of ``res_data``) was the worst path after the
+tree in the run before, at -178 ps, and is no longer among the worst.
+
+The clock port stays at the north edge center. The top's registers are
+balanced to the groups' clock pins plus the view's insertion, so the
+insertion at the port registers (about 510 ps at the slow corner) is set by
+the groups and by the trunk to the farthest group pin. A clock port above the
+west bar lengthens the trunk to groups 2 and 3 by about 200 um. The derates
+also cost less than the whole insertion, because the timer credits the clock
+path shared with the reference register (see the constraints page).
+
+The table compares the routed and extracted top before and after the port
+registers were placed at their pins (slow corner for setup, fast corner for
+hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Registers placed freely
+     - Registers at their pins
+   * - Setup WNS (ps)
+     - -73.6 (``res_data[654]`` to its pin)
+     - -16.2 (``issue_data[266]`` to ``u_group1/in_data[10]``)
+   * - Setup TNS (ps)
+     - -213.6
+     - -16.2
+   * - Worst output port (ps)
+     - -73.6
+     - +44.9 (``scan_out[4]``)
+   * - Worst input port (ps)
+     - not recorded
+     - +16.2 (``op_valid``)
+   * - Hold WNS (ps)
+     - -4.5
+     - -8.4 (scan shift, ``res_mask[19]`` to ``res_mask[20]``)
+   * - Hold buffers after the tree
+     - 2,967
+     - 2,883
+   * - Router violations
+     - 0
+     - 0
+   * - Port registers from the mean arrival, slow corner (ps)
+     - 22 to 24 (the run before)
+     - up to 34.0
+
+Nine scan shift paths between port registers that stand side by side miss
+hold at the fast corner by 0.3 to 8.4 ps after extraction, where the repair's
+estimate gave them the 10 ps margin. A hold margin of 20 ps took 5,343 hold
+buffers in place of 2,883, and the router then left 59 violations, mostly
+shorts on M6 over the west SRAM columns, so that layout was not extracted. The setup
+path left is the top's half of the group input budget, from the west bar's
+issue register across group 0 and channel A.
+
+The port registers at the edge are also clocked late. ``make clock-report
+LEVEL=sfu`` finds them within 28.8 ps of the mean at the typical corner and
+25.6 ps at the fast corner, but up to 34.0 ps at the slow corner, where 322
+of the 2,151 port registers exceed the 30 ps limit (the latest is
+``u_port_in.port_data[655]``). The mean there is 511.4 ps, with registers
+from 497.3 to 549.5 ps. The clock pin slew is at most 36.2 ps at the typical
+corner. The tree builder's own estimate put every register
+between 526.3 and 530.2 ps, so the spread comes after the tree, with the
+legalized cells and the routed clock wires. The leaves of the port registers
+must be brought nearer the mean before the top is signed off.

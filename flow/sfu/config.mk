@@ -58,6 +58,7 @@ export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*|thermal_droop_sensor
 
 # Placement and scan: own clk chains 32 to 39, one ring_clk chain 40
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sfu/port_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sfu/post_global_place.tcl
 export DONT_BUFFER_PORTS = 1
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L

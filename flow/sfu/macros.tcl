@@ -91,9 +91,10 @@ proc column {insts x orient middle height} {
     set y [expr {$y + $pitch}]
   }
 }
-# Set the west columns 1.3 um east of the bar's middle, because the strip at the west edge carries the 2,133
-# port pins and their registers, and global routing overflowed across its edges with the columns centred
-set west_column [snap [expr {$core_left + $west_bar / 2 - $sram_width + 1.296}] $grid]
+# Set the west columns 1.3 um west of the bar's middle. The port registers stand packed at their pins
+# (port_registers.tcl), and the logic between them and group 0 crowds the strip east of the columns, where
+# global routing overflowed with the columns 1.3 um east of the middle.
+set west_column [snap [expr {$core_left + $west_bar / 2 - $sram_width - 1.296}] $grid]
 column [lrange $queue_west 0 4] $west_column R0 $die_middle_y $sram_height
 column [lrange $queue_west 5 8] [expr {$west_column + $sram_width}] MY $die_middle_y $sram_height
 set hub_column [snap [expr {$sensor_x + $sensor_width + $halo + 4.8}] $grid]

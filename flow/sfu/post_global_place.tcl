@@ -1,4 +1,10 @@
 # sfu after global placement: scan chains, port buffers, then the strips' regions go
+
+# Free the port registers for legalization and repair
+if {[info exists ::port_cells]} {
+  foreach inst $::port_cells { $inst setPlacementStatus PLACED }
+}
+
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # Buffer the ports only now, beside their pins, because buffers outside every region would have been

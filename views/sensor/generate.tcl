@@ -12,10 +12,18 @@ set outputs {temperature_valid temperature[9] temperature[8] temperature[7] temp
   temperature[4] temperature[3] temperature[2] temperature[1] temperature[0] droop_alert}
 set pins [concat $inputs $outputs]
 set pin_pitch 0.576
-set first_pin [expr {($width - ([llength $pins] - 1) * $pin_pitch) / 2}]
 set pin_half_length 0.120
-set pin_depth 0.072
 set pin_row_depth 0.600
+
+# Put each pin on an M4 track and its middle on an M5 track, at the M4 width, as the kit's SRAM pins are.
+# A deeper pin left a wire on its track joined to it in a shape that was not a rectangle, which M4 forbids.
+# The macro is placed with its origin on the 0.048 um grid, where these offsets meet the top's tracks.
+set track_pitch 0.048
+set track_offset 0.012
+set m4_width 0.024
+set first_pin [expr {($width - ([llength $pins] - 1) * $pin_pitch) / 2}]
+set first_pin [expr {$track_offset + round(($first_pin - $track_offset) / $track_pitch) * $track_pitch}]
+set pin_track [expr {$track_offset + floor(($height - $m4_width) / $track_pitch) * $track_pitch}]
 
 proc fmt {value} { format %.3f $value }
 
@@ -42,7 +50,7 @@ foreach pin $pins {
   puts $lef "    USE $use ;"
   puts $lef "    PORT"
   puts $lef "      LAYER M4 ;"
-  puts $lef "        RECT [fmt [expr {$x - $pin_half_length}]] [fmt [expr {$height - $pin_depth}]] [fmt [expr {$x + $pin_half_length}]] [fmt $height] ;"
+  puts $lef "        RECT [fmt [expr {$x - $pin_half_length}]] [fmt [expr {$pin_track - $m4_width / 2}]] [fmt [expr {$x + $pin_half_length}]] [fmt [expr {$pin_track + $m4_width / 2}]] ;"
   puts $lef "    END"
   puts $lef "  END $pin"
   incr index
