@@ -704,6 +704,10 @@ def chain_successors(net):
     return found
 
 
+# The pin by which each chain enters a block, through any buffers on the way
+ENTERED_PIN = {}
+
+
 def follow_chain(block, start_net):
     """Scan cells from a scan-in net to the port that ends the chain."""
     order = []
@@ -723,6 +727,7 @@ def follow_chain(block, start_net):
             return order, None, f"loop at {inst.getName()}"
         seen.add(inst.getName())
         order.append(inst)
+        ENTERED_PIN[inst.getName()] = item.getMTerm().getName()
         if inst.getMaster().isBlock():
             net = inst.findITerm(item.getMTerm().getName().replace("scan_in", "scan_out")).getNet()
         else:
@@ -786,8 +791,8 @@ def check_scan(block, report, level):
             pin = f"scan_in[{index % 8}]"
             if [inst.getName() for inst in blocks] != [group] or cells:
                 problems.append(f"{label} passes {', '.join(i.getName() for i in order[:3])}, not {group} alone")
-            elif next(i for i in blocks[0].getITerms() if i.getMTerm().getName() == pin).getNet() != bterm.getNet():
-                problems.append(f"{label} enters {group} on another pin than {pin}")
+            elif ENTERED_PIN.get(group) != pin:
+                problems.append(f"{label} enters {group} on {ENTERED_PIN.get(group)}, not {pin}")
             groups.setdefault(group, 0)
             groups[group] += 1
             continue

@@ -10,10 +10,14 @@ passed=0
 failed=0
 failures=()
 
-# Run one step, keep its log, count the result
+# Run one step, keep its log, count the result; CI_STEPS (a pattern) runs a subset by hand
 step() {
     local name=$1
     shift
+    if [ -n "${CI_STEPS:-}" ] && ! [[ $name =~ $CI_STEPS ]]; then
+        echo "ci: $name left out by CI_STEPS"
+        return
+    fi
     local log="$out/$name.log"
     local start=$SECONDS
     echo "ci: $name"
