@@ -37,14 +37,48 @@ signoff_step() {
     local config=$1
     local folder=$2
     shift 2
-    signoff run "$config" --out "$out/$folder" -j "$threads" "$@" | tee "$out/$folder.verdict"
+    signoff run "$config" --out "$out/$folder" -j "${SIGNOFF_THREADS:-4}" "$@" | tee "$out/$folder.verdict"
     grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out/$folder.verdict"
 }
 
-# Lock, design and bench at both levels
+# Run a step in the background; collect it later with gather
+background() {
+    local name=$1
+    shift
+    if [ -n "${CI_STEPS:-}" ] && ! [[ $name =~ $CI_STEPS ]]; then
+        echo "ci: $name left out by CI_STEPS"
+        return
+    fi
+    echo "ci: $name started"
+    ( start=$SECONDS
+      if "$@" >"$out/$name.log" 2>&1; then result=passed; else result=FAILED; fi
+      echo "$result $((SECONDS - start))" >"$out/$name.result" ) &
+}
+
+gather() {
+    local name=$1
+    if [ -n "${CI_STEPS:-}" ] && ! [[ $name =~ $CI_STEPS ]]; then
+        return
+    fi
+    local result seconds
+    read -r result seconds <"$out/$name.result" || result=FAILED
+    if [ "$result" = passed ]; then
+        echo "ci: $name passed ($seconds s)"
+        passed=$((passed + 1))
+    else
+        echo "ci: $name FAILED, last lines of $out/$name.log:"
+        tail -25 "$out/$name.log" | sed 's/^/    /'
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+# Lock, then design, bench, coverage and mutants at both levels side by side, since their
+# testbench builds are long and single-threaded
 step lock signoff lock
+rm -f "$out"/function-*.result
 for level in lane_group sfu; do
-    step "function-$level" signoff_step "signoff/$level.toml" "$level-function" --only lock,design,bench,coverage,mutants
+    background "function-$level" signoff_step "signoff/$level.toml" "$level-function" --only lock,design,bench,coverage,mutants
 done
 
 # Unit tests and the error proof
@@ -54,8 +88,14 @@ step ring-unit bash tests/ring/run.sh verilator
 step control-unit bash tests/control/run_tests.sh
 step xprop bash tests/xprop/run.sh
 
-# Full-size flow at every level, as far as it goes
+# Full-size flow at every level, as far as it goes, beside the function checks
 step flow make flow-ci THREADS="$threads"
+
+# Collect the function checks
+wait
+for level in lane_group sfu; do
+    gather "function-$level"
+done
 
 # Constraints and taps before routing, floorplan targets, Vt share, flow results, scan shift
 for level in lane_group sfu; do
