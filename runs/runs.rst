@@ -62,3 +62,48 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - -
      - 0
      - 5,465
+   * - ``06_top_placement`` (no regions)
+     - sfu
+     - placement
+     - -584
+     - -664
+     - -
+     - -
+     - -
+     - -
+   * - ``06_top_placement`` (strip regions)
+     - sfu
+     - clock tree
+     - -1,086
+     - -362.7
+     - met in the flow
+     - fails (GRT-1285)
+     - -
+     - -
+   * - ``07_lane_group_signoff``
+     - lane_group
+     - sign-off (no function group)
+     - +19.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 5,213
+   * - ``08_top_routed`` (run 6)
+     - sfu
+     - routed
+     - -58.7
+     - -0.50
+     - -17.5
+     - 0 edges short
+     - 1
+     - -
+   * - ``08_top_routed`` (run 10)
+     - sfu
+     - routed
+     - -16.2
+     - -0.016
+     - -8.4
+     - 0 edges short
+     - 0
+     - -
