@@ -143,20 +143,27 @@ names the testbench run that covers the row.
        counted from the mean arrival at the port registers, and against the
        bound of 5% of the period or 30 ps on their skew to that mean.
      - medium
-     - Under consideration: the ``clk`` port nearer the west bar, or an early
-       branch off the trunk for the port registers.
-     - sign-off clocks and slack on the routed top (port skew, output
-       budgets)
-     - open
+     - The budgets count from the mean arrival, so the insertion itself is
+       not charged, and the timer credits the clock path shared with the
+       reference register. The port registers are held beside their pins
+       during placement. ``clk`` stays at the center, because a port above
+       the west bar lengthens the trunk to groups 2 and 3 by about 200 um.
+     - routed top: worst output +44.9 ps, worst input +16.2 ps, port
+       registers within 28.8, 34.0 and 25.6 ps of their mean at TT, SS and
+       FF (``runs/08_top_routed.rst``)
+     - open: 34.0 ps at SS against 30 ps, listed as pending
    * - S2
      - The top's IR analysis had no stated load for the four groups or the
        sensor, so the 1.6% share and the 1% at the sensor's pins could be
        judged on a light load.
      - high
-     - Each group's supply pins carry its measured SRAM and logic power, the
-       sensor 0.3 mW, and a run with a macro that has no power fails.
-     - ir check at both levels
-     - open
+     - The sign-off command loads each group instance with the power of the
+       group's own run, the configuration gives the sensor 0.3 mW and every
+       SRAM kind its power from the specification, and the estimate at the
+       floorplan loaded all of them.
+     - ir check at both levels; estimate 4.7 mV (0.7%) at the sensor's VDD
+       pin (``runs/06_top_placement.rst``)
+     - open: the top has not been through the sign-off command's ir check
    * - S3
      - A droop alert shorter than one ``clk`` period can fall between two
        edges, and a plain synchronizer misses it, with no stall and no count.
