@@ -80,6 +80,9 @@ foreach iterm $::sram_clock_pins {
   incr index
 }
 
+# Connect the supply pins of the new clock buffers
+global_connect
+
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
