@@ -43,7 +43,11 @@ def main():
     elif kind == "wire_over_sensor":
         # Route a net of the west bar straight through the sensor halo on M3
         net = re.search(r"\n    - (_\d+_) \(", text.split("\nNETS", 1)[1]).group(1)
-        text = route_over(text, net, "M3", 328000, 97000, 352000)
+        place = re.search(r"- u_sensor \S+ \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", text)
+        if not place:
+            sys.exit("bad_def: no placed u_sensor")
+        x, y = int(place.group(1)), int(place.group(2))
+        text = route_over(text, net, "M3", x - 2000, y + 8000, x + 14000)
     else:
         sys.exit(f"bad_def: unknown fault {kind}")
     open(target, "w").write(text)
