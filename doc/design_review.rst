@@ -134,7 +134,7 @@ names the testbench run that covers the row.
        or over the sensor.
      - routed top without opens on those nets, halo check after routing
        (which must fail on a layout with a foreign wire in the halo)
-     - halo check fails on a foreign wire (fault case); top not routed, open
+     - closed: the routed top has only the sensor's 18 nets in the keep-out and every net routed; the halo check fails on a foreign wire (fault case)
    * - S1
      - The ``clk`` port is at the north edge center, about 300 um from the
        west-bar port registers, which hang at the far end of the trunk. Their
