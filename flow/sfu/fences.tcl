@@ -16,9 +16,9 @@ set strips [dict create \
 
 # Map each unit's registers and macros to its strip, from the RTL hierarchy; the first match wins
 # The far half of the operand queue (its transport register and bank) and the far return stages sit in the
-# hub, beside groups 2 and 3. The command crossing, the stall-enable synchronizer and the clk side of the
-# status crossing sit beside the sequencer, which they serve in the same cycle, and each reset copy beside
-# its users.
+# hub, beside groups 2 and 3. Both crossings and the stall-enable synchronizer sit whole beside the
+# sequencer, which they serve in the same cycle, so that each one-period crossing bound spans a short wire
+# and only ring_clk paths (4 ns) cross the die; each reset copy sits beside its users.
 # Channel A holds no registers, only the repeaters that repair puts on the wires across it.
 set units {
   {^u_reset\.rst_hub_n}                        hub
@@ -27,7 +27,7 @@ set units {
   {^u_ring_registers\.u_command_crossing\.}    west
   {^u_ring_registers\.u_stall_enable_sync\.}   west
   {^u_ring_registers\.clk_reset_copy_n}        west
-  {^u_ring_registers\.u_status_crossing\.(request|held_status|u_acknowledge_sync)} west
+  {^u_ring_registers\.u_status_crossing\.}     west
   {^u_sequencer\.}                             west
   {^u_queue\.u_far_transport\.}                hub
   {^u_queue\.u_far\.}                          hub
