@@ -94,6 +94,52 @@ edge either way. Three misses are listed in ``signoff/pending``:
   legalization and the routed clock wires.
 - Flat utilization, 54.9% at placement against 62% (``03_outline_resize``).
 
+Clean build in CI
+-----------------
+
+A clean ``make flow-ci`` takes the top through detailed routing (not the
+final report), and the flow-results check then extracts that stage. Its
+figures differ from the run above, which was rebuilt from the clock tree on
+after a hold-margin trial. The committed flow, with the whole status crossing
+held in the west bar, gave:
+
+.. code-block:: text
+
+    check-flow: func: FAIL func setup slow (extracted): WNS -26.3 ps, TNS -63.6 ps, worst at u_group1/in_data[116]
+    check-flow: func: FAIL func hold fast (extracted): WNS -2.6 ps, TNS -12.5 ps,
+        worst at u_queue.u_far.gen_slice[0].u_sram.u_macro/wdata_in[28]
+    check-flow: PASS router DRC: 0 violations
+
+.. list-table:: Worst setup paths of each group, SS, clean build
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Slack (ps)
+   * - ``u_queue.u_near.issue_data[372]``
+     - ``u_group1`` input
+     - -26.3
+   * - ``u_group1`` output
+     - ``u_west_first.out_data[223]``
+     - -12.2
+   * - ``u_hub.out_data[65]``
+     - ``u_port_out.res_data[577]``
+     - -11.5
+   * - ``u_port_in.port_data[578]``
+     - ``u_far_transport.far_port_data[66]``
+     - -1.9
+   * - ``stall_enable`` (ring_clk)
+     - ``u_stall_enable_sync.first_stage`` (bound 709 ps)
+     - +235.4
+
+The misses are the one-cycle wires from the west bar across group 0 to group
+1 and to the hub, which the flow does not repair after global route (that
+repair had not finished one pass in 15 minutes). The check first named the
+worst path of the first path group, a crossing, instead of the worst path of
+all; it now names the worst endpoint, and the clean build before the
+crossing moved (-19.5 ps) was read with that error. Both misses are listed
+in ``signoff/pending``.
+
 The sign-off command was not run on the top, and neither was flat timing on
 the routed top. Static IR drop at the top and at the sensor's supply pins is
 known only from the estimate of ``06_top_placement``.

@@ -214,10 +214,16 @@ proc run_checks {} {
       continue
     }
     set total [sta::total_negative_slack_scene_cmd $scene $delay]
+    # Name the worst endpoint over every path group, not the first group's
     set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1]
     set where ""
-    if {[llength $paths]} {
-      set path [lindex $paths 0]
+    set path ""
+    foreach candidate $paths {
+      if {$path eq "" || [$candidate slack] < [$path slack]} {
+        set path $candidate
+      }
+    }
+    if {$path ne ""} {
       set where ", worst at [get_full_name [$path pin]]"
     }
     set report $work_dir/${mode}_${check}.rpt
