@@ -77,6 +77,15 @@ interface allows:
   number of cycles after the start, when it is low, so every acknowledge
   comes at the same edge.
 
+In the clean CI build the same checks gave, at ``sfu``, bench 14 of 14, coverage
+3 of 3 and mutants 2 of 2 with those three survivors, and at ``lane_group``
+(tested through the top's bench at each group instance) bench 13 of 13,
+coverage 3 of 3 and mutants 2 of 2 with one survivor: a Booth recoding term
+of one lane's slope multiply (``g_booth[3].middle`` stuck at 0 in
+``rtl/lane_operands.sv``). No stimulus for it has been written yet; it needs
+slopes and low fraction bits that select that digit's negative multiple on
+that lane.
+
 Not checked by the bench: the ``ERROR`` clear and an overflow in the same
 cycle, ``STATUS.table_write_pending`` reading 1, the 16-bit wrap of
 ``DROOP_COUNT`` and scan (``scan_en`` is held low). A bench build now takes
