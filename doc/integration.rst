@@ -44,13 +44,27 @@ The sensor's views are written from the analog team's figures, not
 characterized. The SRAMs have typical views only, so every timing and power
 figure that rests on them is an estimate and carries a 10% derate.
 
-.. note::
+The lane-group partition's ports are registered inside it. Its budgets, set
+in ``constraints/lane_group_func.sdc`` and ``constraints/lane_group_shift.sdc``
+and counted from the mean clock arrival at its registers, leave 400 ps of
+each cycle to the top on either side:
 
-   **Partition budgets.** The port budgets of the lane-group partition are set
-   in ``constraints/lane_group_func.sdc`` and
-   ``constraints/lane_group_shift.sdc``, counted from the mean clock arrival
-   at the partition's registers. They are listed here once the partitions
-   have closed.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay, max / min
+     - Output delay, max / min
+   * - ``in_*``, ``rst_n``, ``scan_en``, ``scan_in``
+     - 400 / 20 ps
+     -
+   * - ``out_*``, ``scan_out``
+     -
+     - 400 / 0 ps
+
+The partition's timing views are written for each corner in a session of its
+own, from constraints without a driving cell, and the top's clock tree
+balances the partitions' clock pins by the insertion that the views give.
 
 Placement and routing
 ---------------------
@@ -165,9 +179,10 @@ sensor pin is a port of the block.
 Not signed off
 --------------
 
-No sign-off run of the block exists yet, so every figure on this page is a
-target or an estimate. Timing across both levels with extracted parasitics,
-static IR drop, DRC and LVS are still to be run. The skew of the west-bar port
+The lane-group partition has passed the sign-off command's logic, timing,
+layout and deck checks, but no whole sign-off run of either level exists, so
+the block is not signed off. At the top, timing across both levels with
+extracted parasitics, static IR drop, DRC and LVS are still to be run. The skew of the west-bar port
 registers to their mean clock arrival is an open design-review item, and so
 are the other rows of :doc:`design_review` until their tests and runs exist.
 The README gives the sign-off status.
