@@ -7,6 +7,7 @@ FLOW_SCRIPTS := $(CURDIR)/flow/scripts
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := lane_group sfu
+ECO_LEVELS := sfu
 
 include $(TOOLS_DIR)/tools.mk
 
@@ -36,7 +37,7 @@ LAYOUT_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl scan_swap.tcl scan_
 LAYOUT_INPUTS_lane_group =
 LAYOUT_INPUTS_sfu = $(wildcard views/sensor/*.lef views/sensor/*.lib) $(PARTITION_LEF) $(PARTITION_LIBS)
 
-.PHONY: FORCE synth floorplan place cts grt route finish image images abstract early flow-ci m6-use ir clock-report \
+.PHONY: FORCE synth floorplan place cts grt route eco finish image images abstract early flow-ci m6-use ir clock-report \
 	sensor-views clean-stage clean-level
 
 # Write a hash of the files' content, and touch the file only when it changes, so that a stage is
@@ -99,7 +100,16 @@ $$(STAMPS_$(1))/route: $$(STAMPS_$(1))/grt
 	$$(ORFS_$(1)) route
 	touch $$@
 
-$$(STAMPS_$(1))/finish: $$(STAMPS_$(1))/route
+# Post-route ECO on the levels that ECO_LEVELS names: reads the routed and filled database, writes 5_route.odb
+$$(STAMPS_$(1))/eco.sha: FORCE
+	$$(call content_hash,$$@,$(FLOW_SCRIPTS)/eco.tcl)
+
+$$(STAMPS_$(1))/eco: $$(STAMPS_$(1))/route $$(STAMPS_$(1))/eco.sha
+	$(if $(filter $(1),$(ECO_LEVELS)),$$(ORFS_$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl ECO_INPUT=5_3_fillcell.odb \
+		RUN_LOG_NAME_STEM=5_4_eco)
+	touch $$@
+
+$$(STAMPS_$(1))/finish: $$(STAMPS_$(1))/eco
 	$$(ORFS_$(1)) finish
 	touch $$@
 
@@ -187,14 +197,13 @@ clock-report:
 	done; exit $$status
 
 # Targets on the level named by LEVEL
-synth floorplan place cts grt route finish: %: $(CURDIR)/build/$(LEVEL)/stamps/%
+synth floorplan place cts grt route eco finish: %: $(CURDIR)/build/$(LEVEL)/stamps/%
 
 early: $(CURDIR)/build/$(LEVEL)/early/$(LEVEL)_placed.def
 	@echo "early: $<"
 
-# The flow as CI runs it: the partition through detailed routing and its views, then the top through
-# detailed routing
-flow-ci: $(STAMPS_lane_group)/route abstract $(STAMPS_sfu)/route
+# The flow as CI runs it: the partition to GDS and its views, then the top through its post-route ECO to GDS
+flow-ci: $(STAMPS_lane_group)/finish abstract $(STAMPS_sfu)/finish
 	$(MAKE) --no-print-directory images LEVEL=lane_group
 	$(MAKE) --no-print-directory images LEVEL=sfu
 

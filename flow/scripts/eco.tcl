@@ -1,0 +1,103 @@
+# Post-route ECO: repair the last setup and hold misses of a routed database against extracted parasitics,
+# then route again only what changed.
+#
+# Reads ECO_INPUT (the routed database as detailed routing left it, in RESULTS_DIR) and writes 5_route.odb,
+# which the finishing stages read. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN are in ps. Runs in the flow's
+# environment (the flow's "run" target), so that the libraries, corners and layer settings are the flow's.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_route.sdc
+
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+# Constraints as after the tree: port budgets from the mean clock arrival at the registers
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+# Routing layers and adjustments as in global routing
+source $::env(FASTROUTE_TCL)
+
+proc eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+}
+
+proc eco_report {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach delay {max min} {
+      lappend figures [expr {[sta::worst_slack_scene $scene $delay] * 1e12}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene $delay] * 1e12}]
+    }
+    puts [format "eco: %s %s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $label $corner {*}$figures]
+  }
+}
+
+# Each instance's master and location, to find what the repair and legalization changed
+proc eco_snapshot {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+eco_extract $spef
+eco_report "before"
+report_checks -path_delay max -group_path_count 5 -format end -scenes slow
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast
+
+set before [eco_snapshot $block]
+
+remove_fillers
+global_route -start_incremental
+
+# Setup first, then hold with the delay cells freed for it alone, as after the tree
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
+detailed_placement
+check_placement -verbose
+
+# The wires of every net on an instance that is new, resized, moved or turned are routed again
+set after [eco_snapshot $block]
+set changed {}
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set changed [$net getName] $net
+  }
+}
+set cells [expr {[dict size $after] - [dict size $before]}]
+puts "eco: [dict size $changed] nets to route again, $cells instances added"
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco: $violations router violations"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_extract $spef
+eco_report "after"
+report_checks -path_delay max -group_path_count 5 -format end -scenes slow
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
