@@ -99,3 +99,32 @@ input_ns = [0.0, 1.6]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 1.6]
+
+# Clock-domain crossings, as in doc/specification.rst, "Clock-domain crossings"
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_registers.stall_enable", "u_ring_registers.u_command_crossing.acknowledge", "u_ring_registers.u_command_crossing.request", "u_ring_registers.u_status_crossing.acknowledge", "u_ring_registers.u_status_crossing.request"]
+reason = "four-phase request and acknowledge of the command and status crossings, and the droop stall enable, a level that changes only by a ring write; each through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_registers.clk_reset_copy_n"]
+reason = "rst_n registered in the clk domain, then synchronized into ring_clk, where it tells the ring side that clk is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_registers.u_status_crossing.held_status"]
+to = ["u_ring_registers.u_status_crossing.snapshot"]
+reason = "status held in the clk domain while the four-phase request is up; the ring side loads it only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_registers.u_command_crossing.held_kind", "u_ring_registers.u_command_crossing.held_select", "u_ring_registers.u_command_crossing.held_index", "u_ring_registers.u_command_crossing.held_data"]
+to = ["u_ring_registers.u_command_crossing.command_kind", "u_ring_registers.u_command_crossing.command_select", "u_ring_registers.u_command_crossing.command_index", "u_ring_registers.u_command_crossing.command_data"]
+reason = "table write or error clear held in the ring_clk domain while the four-phase request is up; the clk side loads it only on its synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_sensor.droop_alert"]
+to = ["u_droop_capture.u_capture.q"]
+reason = "the sensor's asynchronous droop alert sets a capture flop through its asynchronous set, and a two-stage sync_cell follows it; the synchronized alert clears the capture (doc/interface.rst, Droop alert). The synchroniser scheme takes the foreign signal only at a first stage's data pin, so this entry is not verified by structure; the bench's droop run drives alerts shorter than one clk period and alerts that end inside rst_n"
