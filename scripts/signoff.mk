@@ -1,6 +1,11 @@
 # Whole sign-off
 
-.PHONY: signoff
+.PHONY: signoff check-sensor-drop
+
+# Static drop at the sensor's supply pins, from the voltage report of the top's sign-off run
+SENSOR_DROP_IR_DIR ?= $(CURDIR)/build/signoff/sfu/ir
+check-sensor-drop:
+	python3 $(CURDIR)/scripts/check_sensor_drop.py $(SENSOR_DROP_IR_DIR)
 
 # Whole sign-off: every level to GDS, the command on each level, then the project's own checks. The build
 # stops at its first failure; every later step runs, and the verdict comes at the end. Lines that start
@@ -9,7 +14,8 @@ SIGNOFF_LEVELS = lane_group sfu
 SIGNOFF_DIR = $(CURDIR)/build/signoff-all
 SIGNOFF_STATUS = $(SIGNOFF_DIR)/status.txt
 SIGNOFF_CHECKS = $(foreach level,$(SIGNOFF_LEVELS),check-floorplan/$(level) check-vt-share/$(level) check-flow/$(level)) \
-	$(foreach level,$(SIGNOFF_LEVELS),scan-shift/$(level)) flat-timing $(SIGNOFF_EXTRA_CHECKS)
+	$(foreach level,$(SIGNOFF_LEVELS),scan-shift/$(level) clock-report/$(level)) check-sensor-drop flat-timing \
+	$(SIGNOFF_EXTRA_CHECKS)
 
 # Make's goal for a check: NAME/LEVEL runs NAME on that level; the share of SLVT is counted on the final netlists
 signoff_goal = $(if $(findstring /,$(1)),$(firstword $(subst /, ,$(1))) LEVEL=$(notdir $(1)),$(1))$(if \

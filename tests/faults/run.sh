@@ -86,5 +86,26 @@ tests/faults/slvt_heavy.sh build/checks/lane_group/stages_synthesis/lane_group.v
 "${make_checks[@]}" check-vt-share LEVEL=lane_group VT_SHARE_INPUT="$work/lane_group_slvt.v" >"$work/vt_share_bad.log" 2>&1
 expect_failure slvt_heavy "SLVT share" "$work/vt_share_good.log" "$work/vt_share_bad.log" $?
 
+# Sensor supply drop: a voltage report in the sign-off command's format, with the sensor's VDD pin 0.5 mV
+# and then 9 mV (1.3%) below the 0.7 V supply
+echo "faults: sensor supply drop"
+for case in good:0.6995 bad:0.6910; do
+  IFS=: read -r kind volts <<<"$case"
+  mkdir -p "$work/ir_$kind"
+  {
+    echo "Instance,Terminal,Layer,X location,Y location,Voltage"
+    echo "u_group0,VDD,M5,60.0000,90.0000,0.698100"
+    echo "u_sensor,VDD,M5,310.9000,120.0000,$volts"
+  } >"$work/ir_$kind/VDD.voltage.csv"
+  {
+    echo "Instance,Terminal,Layer,X location,Y location,Voltage"
+    echo "u_group0,VSS,M5,62.0000,90.0000,0.001900"
+    echo "u_sensor,VSS,M5,312.9000,120.0000,0.000400"
+  } >"$work/ir_$kind/VSS.voltage.csv"
+  python3 scripts/check_sensor_drop.py "$work/ir_$kind" >"$work/sensor_drop_$kind.log" 2>&1
+  status=$?
+done
+expect_failure sensor_drop "sensor supply drop" "$work/sensor_drop_good.log" "$work/sensor_drop_bad.log" $status
+
 echo "faults: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
