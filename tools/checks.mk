@@ -69,3 +69,12 @@ check-vt-share:
 # Every check above on inputs known to be bad
 check-faults:
 	$(CURDIR)/tests/faults/run.sh
+
+# Lane datapath mutants: the survivor of the mutant check proved equivalent, a real fault seen to differ
+MUTANTS_DIR ?= $(CURDIR)/build/checks/mutants
+.PHONY: check-mutants
+check-mutants:
+	EQUIV_LIBS="$(CELL_LIBS)" EQUIV_THREADS=$(CHECK_THREADS) $(TOOLS_DIR)/mutant_equivalence.sh equivalent \
+	  $(CURDIR)/tests/mutants/lane_operands_digit3_negative.sv $(MUTANTS_DIR)/digit3_negative
+	EQUIV_LIBS="$(CELL_LIBS)" EQUIV_THREADS=$(CHECK_THREADS) $(TOOLS_DIR)/mutant_equivalence.sh different \
+	  $(CURDIR)/tests/mutants/lane_operands_digit3_one.sv $(MUTANTS_DIR)/digit3_one
