@@ -65,7 +65,7 @@ $$(STAMPS_$(1))/synth.sha: FORCE
 		$(TOOLS_DIR)/tools.mk $$(SRAM_LIBS_$(1)))
 
 $$(STAMPS_$(1))/layout.sha: FORCE | $$(filter $(PARTITION_DIR)/%,$$(LAYOUT_INPUTS_$(1)))
-	$$(call content_hash,$$@,$$(wildcard $(CURDIR)/flow/$(1)/*) $(LAYOUT_SCRIPTS) \
+	$$(call content_hash,$$@,$$(filter-out %/eco.mk,$$(wildcard $(CURDIR)/flow/$(1)/*)) $(LAYOUT_SCRIPTS) \
 		$$(wildcard $(CURDIR)/constraints/$(1)_*.sdc) $$(LAYOUT_INPUTS_$(1)))
 
 # Synthesize, then hand the netlist to the flow as its own synthesis result
@@ -102,7 +102,7 @@ $$(STAMPS_$(1))/route: $$(STAMPS_$(1))/grt
 
 # Post-route ECO on the levels that ECO_LEVELS names: reads the routed and filled database, writes 5_route.odb
 $$(STAMPS_$(1))/eco.sha: FORCE
-	$$(call content_hash,$$@,$(FLOW_SCRIPTS)/eco.tcl)
+	$$(call content_hash,$$@,$(FLOW_SCRIPTS)/eco.tcl $$(wildcard $(CURDIR)/flow/$(1)/eco.mk))
 
 $$(STAMPS_$(1))/eco: $$(STAMPS_$(1))/route $$(STAMPS_$(1))/eco.sha
 	$(if $(filter $(1),$(ECO_LEVELS)),$$(ORFS_$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl ECO_INPUT=5_3_fillcell.odb \

@@ -81,8 +81,5 @@ export HOLD_SLACK_MARGIN = 10
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 export SETUP_SLACK_MARGIN = 0
 
-# Post-route ECO (flow/scripts/eco.tcl): setup and hold repaired against the routed layout's own extraction.
-# The flow-results check read the routed top 20 ps from the final report's figures, so setup is repaired
-# with 10 ps to spare.
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 5
+# Post-route ECO settings, kept apart so that a change there redoes the ECO alone
+include $(FLOW_DIR)/sfu/eco.mk
