@@ -109,6 +109,7 @@ done
 
 # Project checks seen to fail on bad inputs
 step check-faults make check-faults
+step mutant-proof make check-mutants
 step flow-faults bash tests/faults/flow_faults.sh
 
 # Name the last stage that the flow reached at a level
