@@ -2,9 +2,9 @@
 # then route again only what changed.
 #
 # Reads ECO_INPUT (the routed database as detailed routing left it, in RESULTS_DIR) and writes 5_route.odb,
-# which the finishing stages read. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN are in ps, and ECO_REROUTE_ROUNDS
-# bounds the rounds that route nets over the slew limit again. Runs in the flow's environment (its "run"
-# target), so that the libraries, corners and layer settings are the flow's.
+# which the finishing stages read. ECO_SETUP_MARGIN, ECO_HOLD_MARGIN and ECO_MAX_SLEW are in ps, and
+# ECO_ROUNDS bounds the rounds after the first. Runs in the flow's environment (its "run" target), so that the
+# libraries, corners and layer settings are the flow's.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 
@@ -15,6 +15,9 @@ set spef $::env(RESULTS_DIR)/5_4_eco.spef
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+
+# Tighter slew limit for the nets that the ECO routes again
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 
 # Routing layers and adjustments as in global routing
 source $::env(FASTROUTE_TCL)
@@ -54,15 +57,75 @@ proc eco_slew_nets {} {
   return $nets
 }
 
-# Destroy the nets' wires and route them again
-proc eco_route {nets} {
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# Nets that the router's violation report names
+proc eco_violation_nets {block report} {
+  set nets {}
+  if {![file exists $report]} { return $nets }
+  set file [open $report]
+  foreach name [regexp -all -inline {net:(\S+)} [read $file]] {
+    if {[string match net:* $name]} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $name $net }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-  puts "eco: [detailed_route_num_drvs] router violations"
+  close $file
+  return $nets
+}
+
+# Destroy the nets' wires and route them again; the nets of any violation left get one more pass
+proc eco_route {block nets} {
+  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  for {set pass 0} {$pass < 2} {incr pass} {
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    file delete $report
+    detailed_route -output_drc $report -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "eco: $violations router violations"
+    if {$violations == 0} break
+    set nets [eco_violation_nets $block $report]
+    puts "eco: [dict size $nets] nets with violations to route again"
+    global_route -start_incremental
+  }
+}
+
+# Repair setup, then hold with the delay cells freed for it alone, as after the tree, and return the nets of
+# every instance that the repair and legalization added, resized, moved or turned
+proc eco_repair {block} {
+  set before [eco_snapshot $block]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+  if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
+  detailed_placement
+  check_placement -verbose
+  set after [eco_snapshot $block]
+  set changed {}
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set changed [$net getName] $net
+    }
+  }
+  puts "eco: repair changed [dict size $changed] nets, [expr {[dict size $after] - [dict size $before]}] instances added"
+  return $changed
+}
+
+# Worst setup and hold slack over both corners, in ps
+proc eco_worst {delay} {
+  set worst 1e30
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $corner] $delay] * 1e12)}]
+  }
+  return $worst
 }
 
 # Each instance's master and location, to find what the repair and legalization changed
@@ -80,53 +143,27 @@ eco_report "before"
 report_checks -path_delay max -group_path_count 5 -format end -scenes slow
 report_checks -path_delay min -group_path_count 5 -format end -scenes fast
 
-set before [eco_snapshot $block]
-
 remove_fillers
-global_route -start_incremental
 
-# Route again each net whose slew breaks the limit at a load. These are long wires into the far groups that
-# detailed routing took on a detour of two to three times their length around the crowded west edge of
-# group 0 (up to 0.75 ns of slew at the load).
-set reroute [eco_slew_nets]
-puts "eco: [dict size $reroute] nets over the slew limit to route again"
-
-# Then setup, then hold with the delay cells freed for it alone, as after the tree
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
-if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-}
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-  set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-}
-detailed_placement
-check_placement -verbose
-
-# The wires of every net on an instance that is new, resized, moved or turned are routed again
-set after [eco_snapshot $block]
-set changed $reroute
-dict for {name state} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set changed [$net getName] $net
-  }
-}
-set cells [expr {[dict size $after] - [dict size $before]}]
-puts "eco: [dict size $changed] nets to route again, $cells instances added"
-eco_route $changed
-eco_extract $spef
-
-# A net that routing left over the slew limit gets new wires again, for a few rounds
-for {set round 1} {$round <= $::env(ECO_REROUTE_ROUNDS)} {incr round} {
-  set reroute [eco_slew_nets]
-  if {[dict size $reroute] == 0} break
-  puts "eco: round $round, [dict size $reroute] nets over the slew limit to route again"
+# Each round repairs the timing where it misses, and routes again the nets that the repair changed and those
+# whose slew breaks the limit at a load. The latter are long wires into the far groups that detailed routing
+# took on a detour of two to three times their length around the crowded west edge of group 0 (up to 0.75 ns
+# of slew at the load). Routing them again changes other nets' delays, hence the rounds.
+for {set round 0} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -start_incremental
-  eco_route $reroute
+  set nets [eco_slew_nets]
+  puts "eco: round $round, [dict size $nets] nets over the slew limit"
+  if {$round == 0 || [eco_worst max] < 0 || [eco_worst min] < 0} {
+    set nets [dict merge $nets [eco_repair $block]]
+  }
+  if {[dict size $nets] == 0} {
+    global_route -end_incremental
+    break
+  }
+  puts "eco: round $round, [dict size $nets] nets to route again"
+  eco_route $block $nets
   eco_extract $spef
+  eco_report "round $round"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -5,5 +5,9 @@
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 5
 
-# Rounds of routing again the nets that stay over the slew limit
-export ECO_REROUTE_ROUNDS = 4
+# Nets over this slew are routed again. It is the 320 ps of the Liberty views less 15 ps, because the sign-off
+# extraction read two loads 4 ps over the limit where the flow's own read them under it.
+export ECO_MAX_SLEW = 305
+
+# Rounds after the first, each repairing timing where it misses and routing the changed nets again
+export ECO_ROUNDS = 4
