@@ -118,7 +118,31 @@ if {[llength $unannotated]} {
 set tree_built [expr {$::env(FLAT_TOP_TREE) eq "1"}]
 set ::clock_tree_built $tree_built
 progress "reading $::env(FLAT_SDC)"
+
+# Count the port budgets from the mean clock arrival at the top's own registers, as the top level does, where
+# each partition is a timing view without registers. With the partitions' registers in the mean, the
+# reference register moved later and every input hold path at the port registers read about 15 ps worse.
+proc flat_top_registers {command args} {
+  lmap pin [$command {*}$args] {
+    set name [get_full_name $pin]
+    if {[lsearch -exact $::group_prefixes [string range $name 0 [string first / $name]]] >= 0} continue
+    set pin
+  }
+}
+set group_prefixes [lmap group $groups { string cat $group / }]
+set register_commands {}
+foreach command {::all_registers ::sta::all_registers} {
+  if {[llength [info commands $command]]} { lappend register_commands $command }
+}
+foreach command $register_commands {
+  rename $command ::flat_saved[string map {:: _} $command]
+  proc $command {args} "flat_top_registers ::flat_saved[string map {:: _} $command] {*}\$args"
+}
 checked_read "read_sdc" [list source $::env(FLAT_SDC)] 1
+foreach command $register_commands {
+  rename $command {}
+  rename ::flat_saved[string map {:: _} $command] $command
+}
 
 # Derate the typical-only macros of every level by 10%, as each level's own constraints do
 set typical_cells [get_lib_cells -quiet [lmap name $::env(FLAT_TYPICAL_MACROS) { format */%s $name }]]
