@@ -94,7 +94,7 @@ names the testbench run that covers the row.
      - Queue split between the west bar and the hub, every group facing west,
        so the buses taper to about 1,600, 1,050 and 530 wires.
      - placed top global route report (M6 use over each group)
-     - M6 use 81%, 54%, 25% and 4% over groups 0 to 3 at the top global route, which still overflows at the west bar edge; open
+     - closed: the routed top has 0 router violations, with M6 use of 62%, 46%, 25% and 4% over groups 0 to 3 at global route; 16 long nets into group 1 that detailed routing took around the crowded west edge of group 0 are routed again by the post-route ECO (``runs/09_full_pass.rst``)
    * - R9
      - The SRAMs alone draw 194 mW on 0.133 mm\ :sup:`2`. At that density,
        one feed point a bump on a 50 um pitch gives about 3% of drop.
@@ -148,10 +148,11 @@ names the testbench run that covers the row.
        reference register. The port registers are held beside their pins
        during placement. ``clk`` stays at the center, because a port above
        the west bar lengthens the trunk to groups 2 and 3 by about 200 um.
-     - routed top: worst output +44.9 ps, worst input +16.2 ps, port
-       registers within 28.8, 34.0 and 25.6 ps of their mean at TT, SS and
-       FF (``runs/08_top_routed.rst``)
-     - open: 34.0 ps at SS against 30 ps, listed as pending
+     - routed top: port registers within 5.1, 8.2 and 4.9 ps of their
+       mean at TT, SS and FF in the build of ``runs/09_full_pass.rst``;
+       28.8, 34.0 and 25.6 ps in that of ``runs/08_top_routed.rst``; the
+       sign-off clocks check
+     - closed
    * - S2
      - The top's IR analysis had no stated load for the four groups or the
        sensor, so the 1.6% share and the 1% at the sensor's pins could be

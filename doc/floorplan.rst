@@ -634,3 +634,29 @@ corner. The tree builder's own estimate put every register
 between 526.3 and 530.2 ps, so the spread comes after the tree, with the
 legalized cells and the routed clock wires. The leaves of the port registers
 must be brought nearer the mean before the top is signed off.
+
+Post-route repair
+-----------------
+
+The top is repaired once more after detailed routing, against its own
+extracted parasitics (``flow/scripts/eco.tcl``, settings in
+``flow/sfu/eco.mk``). The repair after global routing is skipped at the top,
+because it had not finished one pass in 15 minutes, so the routed top first
+misses setup on the long wires from the west bar across group 0 (-121.5 ps
+into ``u_group1``) and hold by a few ps at the fast corner.
+
+About 1,400 of the longest top nets are routed at 1.5 to 2.9 times their
+half-perimeter. At the west edge of group 0 every bus to the far groups must
+climb to M6, and global routing there asks for up to 161% of what detailed
+routing can fill. The worst of these wires reach 0.75 ns of slew at their
+load, and no repeater can stand over group 0 to split them. The ECO therefore
+routes such nets again instead of buffering them. ``repair_design`` on the
+extracted top buffered 2,119 nets and left 8,045 router violations.
+
+Each round of the ECO repairs setup (10 ps in hand) and hold (5 ps) where
+they miss, and routes again the nets that the repair changed, every net over
+305 ps of slew and the nets of any router violation. The repair of the first
+round changes about 1,050 nets, and the slew rounds then take 22, 10, 1 and
+1 nets. The routed top then has setup +9.6 ps at SS, hold +7.6 ps at FF and 0
+router violations in the flow's extraction, and the port registers lie
+within 8.2 ps of their mean at SS (``runs/09_full_pass.rst``).
