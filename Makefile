@@ -37,7 +37,7 @@ LAYOUT_SCRIPTS = $(addprefix $(FLOW_SCRIPTS)/,parasitics.tcl scan_swap.tcl scan_
 LAYOUT_INPUTS_lane_group =
 LAYOUT_INPUTS_sfu = $(wildcard views/sensor/*.lef views/sensor/*.lib) $(PARTITION_LEF) $(PARTITION_LIBS)
 
-.PHONY: FORCE synth floorplan place cts grt route eco finish image images abstract early flow-ci m6-use ir clock-report \
+.PHONY: FORCE bump-sources synth floorplan place cts grt route eco finish image images abstract early flow-ci m6-use ir clock-report \
 	sensor-views clean-stage clean-level
 
 # Write a hash of the files' content, and touch the file only when it changes, so that a stage is
@@ -181,7 +181,8 @@ ir: $(BUILD_$(LEVEL))/ir/ir.txt
 # the clock tree on, with its own parasitics once routed (build/LEVEL/clock/CORNER.txt)
 CLOCK_STAGES = 6_final 5_route 5_1_grt 4_cts
 CLOCK_STAGE ?= $(firstword $(foreach stage,$(CLOCK_STAGES),$(if $(wildcard $(ORFS_RESULTS)/$(stage).odb),$(stage))))
-CLOCK_DIR = $(BUILD_DIR)/clock
+CLOCK_DIR ?= $(BUILD_DIR)/clock
+CLOCK_DEF ?= $(CLOCK_DIR)/$(CLOCK_STAGE).def
 CLOCK_LIBS_lane_group = $(SRAM_LIBS_lane_group)
 CLOCK_LIBS_sfu = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/views/sensor/thermal_droop_sensor_$(1).lib \
 	$(PARTITION_DIR)/lane_group_$(1).lib
@@ -189,12 +190,19 @@ CLOCK_SLEW_LIMIT ?= 60
 CLOCK_PORT_SKEW_LIMIT ?= 30
 clock-report:
 	@test -n "$(CLOCK_STAGE)" || { echo "clock-report: no database with a clock tree in $(ORFS_RESULTS)"; exit 1; }
-	$(call write_def,$(ORFS_RESULTS)/$(CLOCK_STAGE).odb,$(CLOCK_DIR)/$(CLOCK_STAGE).def)
+	mkdir -p $(CLOCK_DIR)
+	$(if $(filter command line,$(origin CLOCK_DEF)),,$(call write_def,$(ORFS_RESULTS)/$(CLOCK_STAGE).odb,$(CLOCK_DEF)))
 	status=0; for corner in typical slow fast; do \
 	  libs="$$($(ORFS_$(LEVEL)) print-$$(case $$corner in typical) echo TC;; slow) echo WC;; fast) echo BC;; esac)_NLDM_LIB_FILES | sed 's/^[A-Z_]*: *//')"; \
-	  $(call clock_report,$(CLOCK_DIR)/$(CLOCK_STAGE).def,$(if $(filter 6_final,$(CLOCK_STAGE)),$(ORFS_RESULTS)/6_final.spef),$$corner,\
+	  $(call clock_report,$(CLOCK_DEF),$(if $(filter 6_final,$(CLOCK_STAGE)),$(ORFS_RESULTS)/6_final.spef),$$corner,\
 	    $$libs $(call CLOCK_LIBS_$(LEVEL),$$corner),$(IMAGE_LEFS),$(FUNC_SDC),$(CLOCK_DIR)/$$corner.txt) || status=1; \
 	done; exit $$status
+
+# Supply feed points of the top's bumps for the sign-off IR check, from the M9 straps of the final top
+bump-sources: $(STAMPS_sfu)/finish
+	python3 $(CURDIR)/scripts/bump_sources.py $(RESULTS_sfu)/6_final.def $(CURDIR)/signoff/sfu_bumps.toml \
+		--width $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/sfu/config.mk)) \
+		--height $(word 4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/sfu/config.mk))
 
 # Targets on the level named by LEVEL
 synth floorplan place cts grt route eco finish: %: $(CURDIR)/build/$(LEVEL)/stamps/%

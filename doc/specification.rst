@@ -594,8 +594,10 @@ Power
 
 The tile feeds each rail from bumps on a 50 um pitch, each with a 16 um pad.
 For sign-off, each bump is given as feed points on the M9 straps under its
-pad, not as one point. One VDD and one VSS bump stand directly over the
-sensor.
+pad, not as one point (``signoff/sfu_bumps.toml``, written by
+``make bump-sources``). Both rails have three rows of twelve bumps, and the
+VDD and VSS columns are 25 um apart, so that a VDD and a VSS bump straddle the
+sensor 12.5 um either side of the die center.
 
 The static drop is at most 2% on each rail. It is shared between the levels,
 because their drops add: 0.4% inside a group and 1.6% at the top. The
@@ -729,3 +731,10 @@ Targets
      - 56,000 at the top, 136,000 in a group
 
 Measured figures against these targets are kept in the README.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``81b5f30``, the last commit that changed
+``rtl/``. A later change to ``rtl/`` must give its reason in the commit
+message: a report, a review row in :doc:`design_review` or a failing test.

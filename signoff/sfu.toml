@@ -1,4 +1,4 @@
-include = "signoff/sfu.limits.toml"
+include = ["signoff/sfu.limits.toml", "signoff/sfu_bumps.toml"]
 design = "design.json"
 
 [files]
