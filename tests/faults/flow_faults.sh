@@ -80,5 +80,20 @@ else
   failed=$((failed + 1))
 fi
 
+# Clock report on the partition after its tree, then with one output register clocked from the clock port's
+# net ahead of the tree
+echo "faults: clock report"
+"${make_checks[@]}" clock-report LEVEL=lane_group CLOCK_STAGE=4_cts CLOCK_DIR="$work/clock_good" \
+  >"$work/clock_good.log" 2>&1
+if python3 tests/faults/bad_clock_def.py "$work/clock_good/4_cts.def" "$work/clock_early.def" 'out_data\[0\]$_DFF_P_' clk; then
+  "${make_checks[@]}" clock-report LEVEL=lane_group CLOCK_STAGE=4_cts CLOCK_DIR="$work/clock_early" \
+    CLOCK_DEF="$work/clock_early.def" >"$work/clock_early.log" 2>&1
+  expect_failure clock_early "port registers: .* 0 over 30 ps" "$work/clock_good.log" \
+    "port registers: .* [1-9][0-9]* over 30 ps" "$work/clock_early.log" $?
+else
+  echo "faults: clock report not judged, no bad DEF written"
+  failed=$((failed + 1))
+fi
+
 echo "faults: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
