@@ -1,0 +1,19 @@
+name,figure,value
+lane_group,bench_droop_stall_cycles,4
+lane_group,bench_latency_cycles,16
+lane_group,bench_passes_per_vector,1
+lane_group,bench_stream_end_ns,3773.7
+lane_group,bench_stream_start_ns,3336.6
+lane_group,bench_vectors_per_cycle,1
+lane_group,cell_area_um2,5217.96
+lane_group,core_area_um2,10418.3
+lane_group,die_area_um2,21513.1
+lane_group,excepted_endpoints,0
+lane_group,exceptions,2
+lane_group,hold_slack_ns,0.009613
+lane_group,period_ns,0.709
+lane_group,power_mw,131.6
+lane_group,setup_slack_ns,0.021832
+lane_group,synth_cells,28282
+lane_group,timed_endpoints,26688
+lane_group,wire_length_um,205548
