@@ -104,7 +104,7 @@ names the testbench run that covers the row.
        from an IR run at the floorplan stage.
      - ir check at both levels, sensor supply pins from the top's voltage
        report
-     - group 0.27% by sign-off; top not routed, open
+     - open: group 0.23% by sign-off; the top's ir check reads 11.6% on VDD and 8.3% on VSS against 1.6%, and the sensor's pins 1.45% against 1%, listed as pending (``runs/09_full_pass.rst``)
    * - R10
      - Four 42 um macros side by side in a 48 um lane-pair slice, with all
        pins on one M4 edge. Three faced a neighbour's back, and their 289
@@ -164,7 +164,7 @@ names the testbench run that covers the row.
        floorplan loaded all of them.
      - ir check at both levels; estimate 4.7 mV (0.7%) at the sensor's VDD
        pin (``runs/06_top_placement.rst``)
-     - open: the top has not been through the sign-off command's ir check
+     - open: the top's ir check now runs with each group's own power and the bumps of ``signoff/sfu_bumps.toml``, and fails (11.6% on VDD, sensor pins 1.45%), listed as pending (``runs/09_full_pass.rst``)
    * - S3
      - A droop alert shorter than one ``clk`` period can fall between two
        edges, and a plain synchronizer misses it, with no stall and no count.

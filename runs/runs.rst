@@ -107,3 +107,21 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - 0 edges short
      - 0
      - -
+   * - ``09_full_pass``
+     - lane_group
+     - sign-off, whole (PASS)
+     - +21.8
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 5,218
+   * - ``09_full_pass`` (after the ECO)
+     - sfu
+     - sign-off, whole
+     - +17.6
+     - 0
+     - +8.0
+     - 1 edge short
+     - 0
+     - 7,028
