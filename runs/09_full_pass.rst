@@ -196,10 +196,7 @@ passed 28 checks in both modes and failed ``ir``:
 
 The top draws 769 mW on 0.110 mm\ :sup:`2`, the four groups included. The
 two IR misses, the top's and the sensor's, were then listed in
-``signoff/pending``, and the top was run whole once more without
-``--record``, so that its record check compares against these figures.
-
-TOP_FINAL_RUN
+``signoff/pending``.
 
 Project checks
 --------------
