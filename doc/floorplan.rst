@@ -645,7 +645,7 @@ because it had not finished one pass in 15 minutes, so the routed top first
 misses setup on the long wires from the west bar across group 0 (-121.5 ps
 into ``u_group1``) and hold by a few ps at the fast corner.
 
-About 1,400 of the longest top nets are routed at 1.5 to 2.9 times their
+About 1,400 of the top nets over 60 um are routed at 1.5 to 2.9 times their
 half-perimeter. At the west edge of group 0 every bus to the far groups must
 climb to M6, and global routing there asks for up to 161% of what detailed
 routing can fill. The worst of these wires reach 0.75 ns of slew at their

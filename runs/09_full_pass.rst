@@ -61,11 +61,14 @@ Top: post-route ECO
 The routed top missed setup by 121.5 ps at SS and hold by 2.6 ps at FF in the
 flow's extraction. The worst path runs from the west bar's issue register
 into ``u_group1``, over a wire that detailed routing laid 393 um long between
-pins 137 um apart. About 1,400 of the top's longest nets run 1.5 to 2.9 times
+pins 137 um apart. About 1,400 of the top's nets over 60 um run 1.5 to 2.9 times
 their half-perimeter, since global routing asks for up to 161% of the
-routable capacity at the west edge of group 0. The first whole run of the top
-then failed ``electrical`` on 16 loads over the 320 ps slew limit (worst
-0.75 ns at ``rebuffer27155/A``) and ``crossings`` on 108 unlisted crossings.
+routable capacity at the west edge of group 0. The first whole run of the top,
+after an ECO that repaired timing alone, failed ``electrical`` on 15 loads
+over the 320 ps slew limit at SS (worst 0.75 ns at ``rebuffer27155/A``) and
+``crossings`` on 108 unlisted crossings. A later run found two loads 3.8 ps
+over the limit that the flow's own extraction read under it, hence the ECO's
+limit of 305 ps.
 
 The crossings were listed from the specification's table (``signoff/sfu.toml``).
 The new stage ``make eco`` (``flow/scripts/eco.tcl``) works on the routed
