@@ -179,10 +179,10 @@ sensor pin is a port of the block.
 Not signed off
 --------------
 
-The lane-group partition has passed the sign-off command's logic, timing,
-layout and deck checks, but no whole sign-off run of either level exists, so
-the block is not signed off. At the top, timing across both levels with
-extracted parasitics, static IR drop, DRC and LVS are still to be run. The skew of the west-bar port
-registers to their mean clock arrival is an open design-review item, and so
-are the other rows of :doc:`design_review` until their tests and runs exist.
+The lane-group partition is signed off by a whole sign-off run in both
+modes. The top passes every check of the sign-off command but its static IR
+drop (11.6% against 1.6%), and its timing across both levels, flat, meets
+setup and hold. The block is therefore not signed off: its power grid must
+carry about 769 mW, and the sensor's supply pins see 1.45% of drop against
+1%. The open rows of :doc:`design_review` name what is left.
 The README gives the sign-off status.
