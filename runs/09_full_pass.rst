@@ -259,11 +259,13 @@ Not run or open
 - **Flat utilization** is still 54.9% against 62% (pending since
   ``runs/03_outline_resize.rst``).
 - **make signoff** was not run as one target from a clean checkout. Its parts
-  ran one by one, as listed above, on layouts that the committed flow built.
-  The last top layout was finished by running the ECO and the stock
-  finishing stage by hand, after a make rule that reran the partition's GDS
-  merge had made the stock flow rebuild the top (fixed in the Makefile); a
-  clean build runs the same commands.
+  ran one by one, as listed above. The last top layout was finished by
+  running the ECO and the stock finishing stage by hand, after a make rule
+  that reran the partition's GDS merge had made the stock flow rebuild the
+  top (fixed in the Makefile). ``make flow-ci THREADS=4`` on a clean clone
+  then built both levels in 8 minutes and gave a top ``6_final.def`` equal
+  byte for byte to the one signed off here, and its flow-results check of
+  the partition gave 14 passed, 1 pending, 0 stale.
 - **DRC** ran on a sample of windows at each level, as the sign-off command
   draws them, not on the whole die.
 - **Bench gaps** listed in ``runs/05_bench_and_model.rst`` remain: the
