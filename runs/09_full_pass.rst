@@ -199,7 +199,30 @@ passed 28 checks in both modes and failed ``ir``:
 
 The top draws 769 mW on 0.110 mm\ :sup:`2`, the four groups included. The
 two IR misses, the top's and the sensor's, were then listed in
-``signoff/pending``.
+``signoff/pending``, and the top was run whole once more without
+``--record`` (58 minutes on 8 cores, out folder ``build/signoff/sfu``), so
+that its record check compares with the figures just written:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        14 of 14 items passed
+    PASS  gatesim      20 of 20 items passed
+    OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 11.644 % (at most 1.6), 81.5 mV at u_queue.u_near.gen_slice[1].u_sram.u_macro (16.708, 88.656) [open: ...]
+        fail drop/VSS: 8.2556 % (at most 1.6), 57.8 mV at u_group2 (423.36, 88.836) [open: ...]
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       23 of 23 items passed
+    SIGNOFF OPEN sfu (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+At the top, lines are covered to 100% and branches to 99.6%, all 30 drawn
+mutants are caught and 17 of the 20 in control logic (the three survivors
+of ``runs/05_bench_and_model.rst``). DRC found 0 violations on 227 of the
+die's 1,134 windows, and both levels hold 134,497 cells.
 
 Project checks
 --------------
