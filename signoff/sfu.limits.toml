@@ -85,3 +85,9 @@ max = 19
 [[goal]]
 figure = "bench_droop_stall_cycles"
 max = 5
+
+# Outline at the starting utilization of 62%: 57,869 um2 of synthesized cells and macros
+# over both levels at RTL freeze, divided by 0.62
+[[goal]]
+figure = "die_area_um2"
+max = 93340
