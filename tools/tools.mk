@@ -50,6 +50,15 @@ define write_timing_view
 	test -s $(7)
 endef
 
+# Static IR estimate on the open solver, through DEF: $(call ir_estimate,ODB,DIR,LEFS,VARIABLES)
+# The place-and-route tool's solver spreads a hardened block's current over all of its pin metal and
+# reads the rail stubs at the block's edges as loaded, where the sign-off check's solver draws it at one
+# node of each pin shape, so its figures do not predict the sign-off's.
+define ir_estimate
+	$(call write_def,$(1),$(2)layout.def)
+	IR_DEF=$(2)layout.def IR_LEFS="$(3)" $(4) $(VIEWER_EXE) -no_init -threads $(THREADS) -exit $(FLOW_SCRIPTS)/ir_estimate.tcl
+endef
+
 # Database to DEF on the place-and-route tool
 define write_def
 	mkdir -p $(dir $(2))
