@@ -150,29 +150,34 @@ $(M6_REPORT): $(STAMPS_sfu)/cts $(FLOW_SCRIPTS)/m6_use.tcl
 
 m6-use: $(M6_REPORT)
 
-# Static IR estimate at the typical corner with the specification's macro powers; each lane group draws
-# what its own estimate found
+# Static IR estimate with the sign-off loads: each cell at its power on the sign-off workload when a
+# sign-off run has left one (else at the timer's default activity), each macro with the specification's
+# power added, and each lane group at its own sign-off run's power (else its own estimate). The top is fed
+# at its bump points, the partition at its pins. IR_STAGE picks the database (6_final, 3_place, ...).
 TYPICAL_LIBS = $(shell $(ORFS_lane_group) print-TC_NLDM_LIB_FILES | sed 's/^[A-Z_]*: *//')
-IR_STAGE_lane_group = 6_final
-IR_STAGE_sfu = 3_place
+IR_STAGE ?= 6_final
 IR_SOURCES_lane_group = straps
-IR_SOURCES_sfu = bumps
+IR_SOURCES_sfu = $(CURDIR)/signoff/sfu_bumps.toml
 IR_LIBS_lane_group = $(SRAM_LIBS_lane_group)
 IR_LIBS_sfu = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(CURDIR)/views/sensor/thermal_droop_sensor_typical.lib \
 	$(PARTITION_DIR)/lane_group_typical.lib
+IR_POWER_FILE_lane_group = $(wildcard $(CURDIR)/build/signoff/lane_group/power/instances.tsv)
+IR_POWER_FILE_sfu = $(wildcard $(CURDIR)/build/signoff/sfu/power/instances.tsv)
+GROUP_SIGNOFF_WATTS = python3 -c "import json; print(json.load(open('$(CURDIR)/build/signoff/lane_group/report.json'))['figures']['power_mw'] / 1000)"
 IR_WATTS_lane_group = fakeram_256x64 0.003 fakeram7_256x32 0.002
-IR_WATTS_sfu = fakeregfile_64x64 0.002 thermal_droop_sensor 0.0003 lane_group $$(cat $(BUILD_lane_group)/ir/level_watts.txt)
+IR_WATTS_sfu = fakeregfile_64x64 0.002 thermal_droop_sensor 0.0003 lane_group \
+	$$($(GROUP_SIGNOFF_WATTS) 2>/dev/null || cat $(BUILD_lane_group)/ir/level_watts.txt)
 
 $(BUILD_lane_group)/ir/ir.txt: IR_LEVEL = lane_group
 $(BUILD_sfu)/ir/ir.txt: IR_LEVEL = sfu
 $(BUILD_lane_group)/ir/ir.txt: $(STAMPS_lane_group)/finish
-$(BUILD_sfu)/ir/ir.txt: $(STAMPS_sfu)/place $(BUILD_lane_group)/ir/ir.txt $(PARTITION_DIR)/lane_group_typical.lib
-$(foreach level,$(LEVELS),$(BUILD_$(level))/ir/ir.txt): $(FLOW_SCRIPTS)/ir_estimate.tcl
+$(BUILD_sfu)/ir/ir.txt: $(STAMPS_sfu)/place $(BUILD_lane_group)/ir/ir.txt $(IR_SOURCES_sfu)
+$(foreach level,$(LEVELS),$(BUILD_$(level))/ir/ir.txt): $(FLOW_SCRIPTS)/ir_estimate.tcl FORCE
 	mkdir -p $(dir $@)
-	$(call layout_script,$(FLOW_SCRIPTS)/ir_estimate.tcl,ODB_FILE=$(RESULTS_$(IR_LEVEL))/$(IR_STAGE_$(IR_LEVEL)).odb \
+	$(call ir_estimate,$(RESULTS_$(IR_LEVEL))/$(IR_STAGE).odb,$(dir $@),$(IMAGE_LEFS),\
 		IR_LIBS="$(TYPICAL_LIBS) $(IR_LIBS_$(IR_LEVEL))" IR_SDC=$(CURDIR)/constraints/$(IR_LEVEL)_func.sdc \
-		IR_MACRO_WATTS="$(IR_WATTS_$(IR_LEVEL))" IR_SOURCES=$(IR_SOURCES_$(IR_LEVEL)) IR_REPORT_DIR=$(dir $@) \
-		PLATFORM_DIR=$(PLATFORM_DIR)) 2>&1 | tee $(dir $@)ir.log
+		IR_POWER_FILE=$(IR_POWER_FILE_$(IR_LEVEL)) IR_MACRO_WATTS="$(IR_WATTS_$(IR_LEVEL))" \
+		IR_SOURCES=$(IR_SOURCES_$(IR_LEVEL)) IR_REPORT_DIR=$(dir $@) PLATFORM_DIR=$(PLATFORM_DIR)) 2>&1 | tee $(dir $@)ir.log
 	grep -E "^ir:|IR drop|Worstcase|Average" $(dir $@)ir.log > $@
 
 ir: $(BUILD_$(LEVEL))/ir/ir.txt
@@ -198,9 +203,10 @@ clock-report:
 	    $$libs $(call CLOCK_LIBS_$(LEVEL),$$corner),$(IMAGE_LEFS),$(FUNC_SDC),$(CLOCK_DIR)/$$corner.txt) || status=1; \
 	done; exit $$status
 
-# Supply feed points of the top's bumps for the sign-off IR check, from the M9 straps of the final top
-bump-sources: $(STAMPS_sfu)/finish
-	python3 $(CURDIR)/scripts/bump_sources.py $(RESULTS_sfu)/6_final.def $(CURDIR)/signoff/sfu_bumps.toml \
+# Supply feed points of the top's bumps for the sign-off IR check, from the M9 straps that the floorplan builds
+bump-sources: $(STAMPS_sfu)/floorplan
+	$(call write_def,$(RESULTS_sfu)/2_floorplan.odb,$(BUILD_sfu)/bumps/2_floorplan.def)
+	python3 $(CURDIR)/scripts/bump_sources.py $(BUILD_sfu)/bumps/2_floorplan.def $(CURDIR)/signoff/sfu_bumps.toml \
 		--width $(word 3,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/sfu/config.mk)) \
 		--height $(word 4,$(shell sed -n 's/^export DIE_AREA *= *//p' flow/sfu/config.mk))
 
