@@ -125,3 +125,12 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - 1 edge short
      - 0
      - 7,028
+   * - ``10_shift_clock_gates``
+     - lane_group
+     - flow-results check, routed
+     - +24.5
+     - 0
+     - +9.8
+     - -
+     - 0
+     - -

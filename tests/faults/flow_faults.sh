@@ -45,6 +45,16 @@ else
     expect_failure "$kind" "PASS $line" "$work/flow_good.log" "FAIL $line" "$work/flow_$kind.log" $?
   done
 
+  # Hold one clock gate shut in shift mode (ENA and SE at 0): the registers behind it lose their clock
+  { cat constraints/lane_group_shift.sdc
+    echo 'set gate [lindex [get_cells -filter {ref_name =~ ICG*} *] 0]'
+    echo 'set_case_analysis 0 [get_pins -of_objects $gate -filter {lib_pin_name == ENA || lib_pin_name == SE}]'
+  } >"$work/shift_gate_closed.sdc"
+  "${make_checks[@]}" check-flow LEVEL=lane_group FLOW_CHECK_STAGE="$stage" FLOW_CHECK_SHIFT_SDC="$work/shift_gate_closed.sdc" \
+    FLOW_CHECK_DIR="$work/shift_gate_closed" >"$work/flow_shift_gate_closed.log" 2>&1
+  expect_failure shift_gate_closed "PASS shift constrained endpoints: 0 unconstrained" "$work/flow_good.log" \
+    "FAIL shift constrained endpoints: [1-9][0-9]* unconstrained" "$work/flow_shift_gate_closed.log" $?
+
   # List the moved SRAM as pending and a check that passes as pending too: the first must be waived, the second stale
   printf 'flow_macros_lane_group   moved by the fault test\nflow_supply_lane_group   connected, so this row is stale\n' \
     >"$work/pending"
