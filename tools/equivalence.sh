@@ -137,7 +137,8 @@ status=${PIPESTATUS[0]}
 set -e
 case $status in
   0) echo "equivalence: PASS $level ($netlist)" ;;
-  1) echo "equivalence: FAIL $level, not equivalent (exit 1)" ;;
+  1) echo "equivalence: FAIL $level, not equivalent (exit 1)"
+     grep -m1 'Found difference for' eqcheck.out | sed 's/^\(\[[^]]*\] \)*Found difference for /equivalence: first difference at /' || true ;;
   2) echo "equivalence: FAIL $level, no answer within the budget (exit 2)" ;;
   *) echo "equivalence: FAIL $level, eqcheck exit $status" ;;
 esac
