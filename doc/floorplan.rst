@@ -173,7 +173,7 @@ delay of 0 and the reference register of the port budgets is clocked up to
 tree takes the HB delay cells for them (``HOLD_DELAY_CELLS``), about 2,950
 cells, where plain buffers took about 5,800. At 38.4 um the bar was 57% full
 before port buffers and repair, and hold repair could not place its buffers
-there (RSZ-9481, rows packed). At 44.064 um the same content fills about 59%
+there, because the rows were packed. At 44.064 um the same content fills about 59%
 of the bar after repair. Channel B is 5.184 um. Channel A is 6.048 um, the
 most that the hub's room west of the sensor allows, because the repeaters of
 the buses to and from the hub stand there and the wires down to group 1's
@@ -348,7 +348,8 @@ and ``clk`` are between lanes 3 and 4, with ``clk`` at mid-height. The 527
 pins use every second M4 track (0.096 um) and span 50.5 um around mid-height,
 inside the logic band. The 17 scan pins use the same M4 tracks just south of
 the data pins. The top could not reach scan pins on M3 at the group's south
-edge, because the abstract closes M3 over the whole group (DRT-0073).
+edge, because the abstract closes M3 over the whole group and the router
+found no access point there.
 
 The top's west edge carries 2,133 pins, ordered by vector lane from north to
 south in the same way, with the operation and result fields between lanes 15
@@ -494,8 +495,7 @@ the typical-only SRAM views and are estimates.
      - 0.67%
      - 1%
 
-The analysis does not join the groups' M5 pins to the top's straps
-(PSM-9101) and draws each group's 60 mW at one point inside it. The group
+The analysis does not join the groups' M5 pins to the top's straps, and draws each group's 60 mW at one point inside it. The group
 figures at the top therefore overstate the drop, and the grid must be judged
 again with the groups' own grids in the analysis.
 

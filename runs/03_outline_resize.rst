@@ -3,9 +3,8 @@ Outline sized from the netlists
 
 At 62% flat utilization the die is 572.67 x 163.62 um, which leaves a group
 about 116 um wide and SRAM pin channels of 3.84 um. The group's global route
-failed in those channels::
-
-    GRT-1286: 200 nets across 225 tracks
+failed in those channels, where 200 nets had to cross an edge with 225
+tracks. The router's own message is kept with the tool notes in ``tools/``.
 
 Each SRAM pin is a small M4 shape on the macro's west edge, so its wire must
 leave on M4 into the channel before it can turn. Only one M5 track over the

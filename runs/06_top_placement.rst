@@ -45,7 +45,7 @@ sequencer across 300 um in the same cycle, and the issue enables fanned out
 to about 1,100 registers. Channel A (5 um) could not hold the 514 registers of
 the far groups' second return stage, so legalization scattered them.
 
-Global route overflowed at the west bar's east edge (GRT-1285, 2,837 nets
+Global route overflowed at the west bar's east edge (2,837 nets
 over 2,768 tracks). M6 use over each group, nets crossing its middle against
 2,523 free tracks:
 

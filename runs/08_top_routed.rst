@@ -49,7 +49,7 @@ Final figures
    :header-rows: 1
 
    * - Figure
-     - Flow (laypnr extraction)
+     - Flow (the router's extraction)
      - Flow-results check (OpenROAD extraction)
    * - Setup WNS at SS, func
      - -16.2 ps (``issue_data[266]`` to ``u_group1/in_data[10]``)

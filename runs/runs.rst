@@ -41,7 +41,7 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - -
      - -
      - -
-     - failed (GRT-1286)
+     - failed (200 nets over 225 tracks)
      - -
      - -
    * - ``03_outline_resize`` (chosen outline)
@@ -77,7 +77,7 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - -1,086
      - -362.7
      - met in the flow
-     - fails (GRT-1285)
+     - fails (2,837 nets over 2,768 tracks)
      - -
      - -
    * - ``07_lane_group_signoff``

@@ -37,7 +37,7 @@ sed '0,/^\([[:space:]]*\)AND2x2_ASAP7_75t_\([A-Z]*\) /s//\1OR2x2_ASAP7_75t_\2 /'
   EQUIV_STAGE=fault >"$work/equivalence_bad.log" 2>&1
 bad_status=$?
 if [[ $good_status -eq 0 && $bad_status -ne 0 ]] && grep -q "FAIL lane_group, not equivalent" "$work/equivalence_bad.log"; then
-  echo "faults: equivalence caught, exit $bad_status: $(grep -m1 'Found difference for' "$work/equivalence_bad.log" | sed 's/.*\] //')"
+  echo "faults: equivalence caught, exit $bad_status: $(grep -m1 '^equivalence: first difference' "$work/equivalence_bad.log")"
   passed=$((passed + 1))
 else
   echo "faults: equivalence MISSED or not judged, good exit $good_status, bad exit $bad_status"

@@ -35,7 +35,7 @@ echo "xprop: $(wc -l <"$build/files.f") sources"
 
 # Simulate in four states
 echo "xprop: simulating ${plusargs[*]:-}"
-"$root/tools/simulate.sh" "$build/files.f" xprop_tb "$build" 1 "$threads" -nospecify "${plusargs[@]}" \
+"$root/tools/simulate.sh" "$build/files.f" xprop_tb "$build" 1 "$threads" "${plusargs[@]}" \
   >"$build/xprop.log" 2>&1
 status=$?
 grep -E "^(xprop|XPROP|\[)" "$build/xprop.log" | head -30
