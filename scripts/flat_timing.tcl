@@ -193,8 +193,8 @@ puts $out "Typical-only macros derated 10%: [join [lsort -unique [lmap cell $typ
 puts $out "Cells: $leaf_total, of which [join [lmap {group count} $group_leaves { format "%s %d" $group $count }] {, }]"
 puts $out ""
 puts $out "Parasitics: every net with a load is annotated"
-puts $out "Warnings while reading the constraints: [llength $warnings]"
-foreach line $warnings { puts $out "  $line" }
+puts $out "Warnings while reading the constraints: [llength $warnings], listed in the session's log"
+foreach line $warnings { puts "flat timing warning, $line" }
 puts $out ""
 puts $out [format "Setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns $hold_wns $hold_tns]
 puts $out "Worst setup slack across the partition boundary: $setup_crossing ps; hold: $hold_crossing ps"
