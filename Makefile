@@ -255,3 +255,4 @@ include $(TOOLS_DIR)/flow_checks.mk
 include $(TOOLS_DIR)/flat_timing.mk
 include $(CURDIR)/scripts/signoff.mk
 include $(CURDIR)/scripts/ci.mk
+include $(CURDIR)/scripts/handoff.mk
