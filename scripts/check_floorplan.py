@@ -861,4 +861,5 @@ def main():
     print(f"check_floorplan: PASS {level}", flush=True)
 
 
-main()
+if __name__ == "__main__":
+    main()
