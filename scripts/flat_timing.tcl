@@ -211,6 +211,62 @@ puts $out [captured report_checks -path_delay min -through [get_pins $boundary] 
   -group_path_count $path_count -fields {slew capacitance fanout} -digits 1]
 close $out
 
+# Group pin figures for the budget report: each group's reference register, the register nearest the mean
+# clock arrival at its own registers, then arrival and slack at the cell behind each input pin and at the
+# driver of each output pin. Clock gates and macros are no sinks of the tree and stay out of the mean.
+if {[info exists ::env(FLAT_BUDGET_PINS)]} {
+  set pins_file [file rootname $result_file].pins.tsv
+  set out [open $pins_file.new w]
+  set clock_pins [all_registers -edge_triggered -clock_pins]
+  foreach group $groups {
+    set arrivals {}
+    foreach pin $clock_pins {
+      set name [get_full_name $pin]
+      if {![string match $group/* $name]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late]} continue
+      lappend arrivals [list $name $early $late]
+    }
+    if {![llength $arrivals]} { fail "no clocked register in $group" }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { expr {([lindex $entry 1] + [lindex $entry 2]) / 2} }]] / [llength $arrivals]}]
+    set reference [lindex [lsort -real -index 0 [lmap entry $arrivals {
+      list [expr {abs(([lindex $entry 1] + [lindex $entry 2]) / 2 - $mean)}] {*}$entry }]] 0]
+    puts $out [join [list reference $group [lindex $reference 1] [llength $arrivals] [format %.4f $mean] \
+      [format %.4f [lindex $reference 2]] [format %.4f [lindex $reference 3]]] \t]
+
+    # Inputs at their loads inside the group, outputs at their drivers
+    foreach pin [get_pins -quiet $group/*] {
+      set name [get_full_name $pin]
+      if {$name eq "$group/clk"} continue
+      set direction [get_property $pin direction]
+      set net [get_nets -quiet -segments -of_objects $pin]
+      set leaves {}
+      foreach leaf [get_pins -quiet -leaf -of_objects $net] {
+        set leaf_name [get_full_name $leaf]
+        if {![string match $group/* $leaf_name]} continue
+        set leaf_direction [get_property $leaf direction]
+        if {($direction eq "input") == ($leaf_direction eq "input")} { lappend leaves $leaf }
+      }
+      if {![llength $leaves]} { fail "no cell behind $name" }
+      foreach leaf $leaves {
+        set figures {}
+        foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                          slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+          set value [get_property $leaf $property]
+          lappend figures [expr {[string is double -strict $value] ? [format %.4f $value] : "none"}]
+        }
+        puts $out [join [concat [list pin $name $direction [get_full_name $leaf]] $figures] \t]
+      }
+    }
+  }
+  close $out
+  file rename -force $pins_file.new $pins_file
+  progress "group pin figures in [file tail $pins_file]"
+}
+
 # One line for the summary
 set result [open $result_file w]
 puts $result [join [list $mode $corner [format %.1f $setup_wns] [format %.1f $setup_tns] [format %.1f $hold_wns] \
