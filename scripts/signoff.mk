@@ -15,7 +15,7 @@ SIGNOFF_DIR = $(CURDIR)/build/signoff-all
 SIGNOFF_STATUS = $(SIGNOFF_DIR)/status.txt
 SIGNOFF_CHECKS = $(foreach level,$(SIGNOFF_LEVELS),check-floorplan/$(level) check-vt-share/$(level) check-flow/$(level)) \
 	$(foreach level,$(SIGNOFF_LEVELS),scan-shift/$(level) clock-report/$(level)) check-sensor-drop flat-timing \
-	$(SIGNOFF_EXTRA_CHECKS)
+	handoff handoff-timing check-sensor budget-report $(SIGNOFF_EXTRA_CHECKS)
 
 # Make's goal for a check: NAME/LEVEL runs NAME on that level; the share of SLVT is counted on the final netlists
 signoff_goal = $(if $(findstring /,$(1)),$(firstword $(subst /, ,$(1))) LEVEL=$(notdir $(1)),$(1))$(if \

@@ -48,6 +48,28 @@ def main():
             sys.exit("bad_def: no placed u_sensor")
         x, y = int(place.group(1)), int(place.group(2))
         text = route_over(text, net, "M3", x - 2000, y + 8000, x + 14000)
+    elif kind == "cell_in_halo":
+        # Move the first filler cell of the routed top into the halo, 2 um west of the sensor
+        place = re.search(r"- u_sensor \S+ \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", text)
+        if not place:
+            sys.exit("bad_def: no placed u_sensor")
+        x, y = int(place.group(1)), int(place.group(2))
+        pattern = re.compile(r"(\n    - FILLER_\S+ \S+ \+ (?:SOURCE DIST \+ )?(?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))")
+        text, count = pattern.subn(lambda m: f"{m.group(1)}{x - 2000} {y + 4320}{m.group(4)}", text, count=1)
+        if count != 1:
+            sys.exit("bad_def: no placed filler cell")
+    elif kind == "routed_wire_over_sensor":
+        # Add an M3 segment across the sensor to the first routed net of the top
+        place = re.search(r"- u_sensor \S+ \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)", text)
+        if not place:
+            sys.exit("bad_def: no placed u_sensor")
+        x, y = int(place.group(1)), int(place.group(2))
+        head, nets = text.split("\nNETS", 1)
+        nets, count = re.subn(r"(\n      \+ ROUTED [^\n]*\n)", lambda m: m.group(1) + f"      NEW M3 ( {x - 2000} {y + 8010} ) ( {x + 14000} * )\n",
+                              nets, count=1)
+        if count != 1:
+            sys.exit("bad_def: no routed net")
+        text = head + "\nNETS" + nets
     else:
         sys.exit(f"bad_def: unknown fault {kind}")
     open(target, "w").write(text)

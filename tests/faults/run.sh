@@ -107,5 +107,12 @@ for case in good:0.6995 bad:0.6910; do
 done
 expect_failure sensor_drop "sensor supply drop" "$work/sensor_drop_good.log" "$work/sensor_drop_bad.log" $status
 
+# Hand-off, sensor and budget checks, which count as one step here
+if tests/faults/handoff.sh; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+
 echo "faults: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
