@@ -134,7 +134,7 @@ def main():
                 problems = [label for label, value in (("budget max", margin_max), ("budget min", margin_min),
                                                        ("setup", row["setup"]), ("hold", row["hold"]))
                             if value is not None and value < 0]
-                name = "budget_" + re.sub(r"[^a-z0-9]+", "_", pins.lower()).strip("_") + f"_{mode}_{corner}"
+                name = "budget_" + re.sub(r"[^a-z0-9]+", "_", pins.lower()).strip("_")
                 if problems and name in pending:
                     verdict = "PENDING " + name
                     missed.add(name)
@@ -163,7 +163,10 @@ def main():
     if failures:
         print(f"budget-report: FAIL, {failures} rows miss a budget or the flat check", flush=True)
         sys.exit(1)
-    print("budget-report: PASS, every path through a group pin meets its budget and the flat check", flush=True)
+    if missed:
+        print(f"budget-report: PASS with {len(missed)} pending rows: {', '.join(sorted(missed))}", flush=True)
+    else:
+        print("budget-report: PASS, every path through a group pin meets its budget and the flat check", flush=True)
 
 
 main()

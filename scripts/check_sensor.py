@@ -262,7 +262,7 @@ def main():
     if report.failures:
         print(f"check_sensor: FAIL, {report.failures} checks missed", flush=True)
         sys.exit(1)
-    print("check_sensor: PASS", flush=True)
+    print("check_sensor: PASS" + (f", pending: {', '.join(sorted(report.missed))}" if report.missed else ""), flush=True)
 
 
 main()

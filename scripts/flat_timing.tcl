@@ -213,7 +213,8 @@ close $out
 
 # Group pin figures for the budget report: each group's reference register, the register nearest the mean
 # clock arrival at its own registers, then arrival and slack at the cell behind each input pin and at the
-# driver of each output pin. Clock gates and macros are no sinks of the tree and stay out of the mean.
+# driver of each output pin, found on the net inside the group that carries the pin's name. Clock gates and
+# macros are no sinks of the tree and stay out of the mean.
 if {[info exists ::env(FLAT_BUDGET_PINS)]} {
   set pins_file [file rootname $result_file].pins.tsv
   set out [open $pins_file.new w]
@@ -242,13 +243,10 @@ if {[info exists ::env(FLAT_BUDGET_PINS)]} {
       set name [get_full_name $pin]
       if {$name eq "$group/clk"} continue
       set direction [get_property $pin direction]
-      set net [get_nets -quiet -segments -of_objects $pin]
       set leaves {}
-      foreach leaf [get_pins -quiet -leaf -of_objects $net] {
-        set leaf_name [get_full_name $leaf]
-        if {![string match $group/* $leaf_name]} continue
-        set leaf_direction [get_property $leaf direction]
-        if {($direction eq "input") == ($leaf_direction eq "input")} { lappend leaves $leaf }
+      foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+        if {[get_property $leaf is_hierarchical]} continue
+        if {($direction eq "input") == ([get_property $leaf direction] eq "input")} { lappend leaves $leaf }
       }
       if {![llength $leaves]} { fail "no cell behind $name" }
       foreach leaf $leaves {

@@ -27,6 +27,30 @@ expect_failure() {
   fi
 }
 
+# Merged GDS: the top's as built, then with one shape taken out of its copy of the partition
+echo "faults: merged GDS"
+python=${PYTHON_EXE:-python3}
+top_gds=build/sfu/results/asap7/sfu/base/6_final.gds
+group_gds=build/lane_group/results/asap7/lane_group/base/6_final.gds
+cell_lefs=$(ls /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+"$python" scripts/check_handoff_gds.py "$top_gds" sfu "$group_gds" lane_group $cell_lefs >"$work/gds_good.log" 2>&1
+"$python" - "$top_gds" "$work/sfu_group_short.gds" <<'PYTHON'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+cell = layout.cell("lane_group")
+for index in layout.layer_indexes():
+    shapes = cell.shapes(index)
+    if shapes.size():
+        shapes.erase(next(iter(shapes.each())))
+        break
+layout.write(sys.argv[2])
+PYTHON
+"$python" scripts/check_handoff_gds.py "$work/sfu_group_short.gds" sfu "$group_gds" lane_group $cell_lefs \
+  >"$work/gds_bad.log" 2>&1
+expect_failure group_shape_missing "PASS sfu" "FAIL lane_group in .* differs" "$work/gds_good.log" "$work/gds_bad.log" $?
+
 # Hand-off timing: the top's functional constraints at the slow corner as written, then with the input
 # budget of clk 2 ps later than its figure
 echo "faults: hand-off timing"
@@ -81,7 +105,7 @@ done
 expect_failure trim_hold_negative "PASS u_sensor/trim\[0\] hold" "FAIL u_sensor/trim\[0\] hold" \
   "$work/sensor_good.log" "$work/sensor_trim_hold.log" $?
 
-# Budgets: the flat sessions of the last budget report against the group's input budget cut to 100 ps
+# Budgets: the flat sessions of the last budget report against the group's in_mask budget cut to 100 ps
 echo "faults: budgets"
 sessions=build/budgets/sessions
 if [[ ! -s $sessions/func_slow.pins.tsv ]]; then
@@ -91,14 +115,14 @@ else
   mkdir -p "$work/budgets_good" "$work/budgets_bad"
   for mode in func shift; do
     cp "build/handoff-work/lane_group/lane_group_${mode}_slow.read.sdc" "$work/budgets_good/"
-    sed -E 's/^(set_input_delay )400\.0000( -clock \[get_clocks \{clk\}\] -max .*\{in_data\[)/\1100.0000\2/' \
+    sed -E 's/^(set_input_delay )400\.0000( -clock \[get_clocks \{clk\}\] -max .*\{in_mask\[)/\1100.0000\2/' \
       "build/handoff-work/lane_group/lane_group_${mode}_slow.read.sdc" >"$work/budgets_bad/lane_group_${mode}_slow.read.sdc"
   done
   python3 scripts/budget_report.py "$sessions" "$work/budgets_good" "$work/budgets_good.rpt" --pending signoff/pending \
     >"$work/budgets_good.log" 2>&1
   python3 scripts/budget_report.py "$sessions" "$work/budgets_bad" "$work/budgets_bad.rpt" --pending signoff/pending \
     >"$work/budgets_bad.log" 2>&1
-  expect_failure in_data_budget_100ps "budget-report: PASS" "FAIL budget max" "$work/budgets_good.log" "$work/budgets_bad.log" $?
+  expect_failure in_mask_budget_100ps "budget-report: PASS" "FAIL budget max" "$work/budgets_good.log" "$work/budgets_bad.log" $?
 fi
 
 echo "faults: hand-off $passed passed, $failed failed"
