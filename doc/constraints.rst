@@ -35,12 +35,13 @@ tree, before timing repair, and once more before a last hold repair, because
 the repair moves the mean and with it the reference register. At the top a
 port's hold slack moved by 20 ps with that choice.
 
-The timer removes the clock path that the reference register shares with the
-port register (clock reconvergence pessimism), so the 5% derates apply only
-below the buffer where their clock paths part. At the top's slow corner that
-buffer is about 290 ps into a 570 ps insertion, and the credit was 42 ps on a
-result port. A port register clocked on the reference register's own
-branch therefore loses least to the derates.
+The timer takes the reference register's late clock arrival for a maximum
+delay and its early arrival for a minimum delay, at an output as at an input.
+At an input that is the pessimistic choice. At an output the external
+capture is taken as late as the reference's late arrival for setup, so every
+output gains the derated spread of that register's clock path: 51 ps for
+``clk`` and 49 ps for ``ring_clk`` at the top's slow corner. Sign-off counts
+that gain, and the hand-off constraints below keep it.
 
 Top-level budgets
 -----------------
@@ -129,6 +130,87 @@ The input minimum of 20 ps is the fastest clock-to-output of a top register at
 the fast corner, with no wire. The ports are driven by ``BUFx2_ASAP7_75t_R``
 and loaded with 4 fF, as at the top.
 
+Measured on the routed layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make budget-report`` checks each budget against flat timing of both levels
+at the slow and fast corner in both modes. For every pin of every group it
+takes the group's reference register, the one nearest the mean clock arrival
+at that group's own registers in the flat layout. The top's share of an input
+path is the arrival at the cell behind the pin, counted from the reference's
+late arrival (early for the minimum). The top's share of an output path is
+the period, less the uncertainty, from the reference's late arrival to the
+time by which the top needs the data at the group's output buffer. At the
+minimum it is how long after the reference's early arrival, plus the hold
+uncertainty, the top lets the output change. A negative figure means that
+the top needs the output held longer than the 0 ps minimum provides. The report (``build/budgets/budgets.rpt``) gives a table for
+each group of pins, with a row for each instance.
+
+On the layouts of the record "First full pass at both levels" every path
+through a group pin meets the flat check, but the top takes more than its
+share on several pins. The worst instance of each group of pins, in
+functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Budget, max / min (ps)
+     - Top's share at SS, max (ps)
+     - Top's share, min over SS and FF (ps)
+     - Flat slack, setup at SS / hold (ps)
+   * - ``in_data``
+     - 400 / 20
+     - 448.9 (``u_group1``)
+     - 56.4
+     - 68.5 / 55.8
+   * - ``in_func``, ``in_mask``
+     - 400 / 20
+     - 385.4
+     - 88.1
+     - 55.5 / 90.5
+   * - ``in_valid``, ``in_table_write``
+     - 400 / 20
+     - 341.6
+     - 128.7
+     - 99.5 / 129.9
+   * - ``rst_n``
+     - 400 / 20
+     - 400.8 (``u_group1``)
+     - 62.1
+     - 118.9 / 66.3
+   * - ``scan_in``
+     - 400 / 20
+     - 428.4 (``u_group1``)
+     - 22.8
+     - 99.3 / 32.2
+   * - ``out_data``
+     - 400 / 0
+     - 488.3 (``u_group1``)
+     - -24.8 (``u_group2``, FF)
+     - 45.5 / 30.0
+   * - ``out_valid``
+     - 400 / 0
+     - 538.3 (``u_group1``)
+     - -3.2 (``u_group2``, FF)
+     - 12.0 / 45.3
+   * - ``scan_out``
+     - 400 / 0
+     - 533.9 (``u_group2``)
+     - -14.6 (``u_group2``, FF)
+     - 9.1 / 38.1
+
+The top's output half is therefore longer than the derivation above
+assumed. It holds the spread of the derates between the group's late
+reference arrival and the top register's early one, besides the top's own
+wires and buffers. The group's own half is correspondingly shorter than its
+288 ps, so the flat slack stays positive. The misses stand in
+``signoff/pending``. The budgets must be derived again from the rebuilt
+top's report. For ``scan_out`` no single figure fits every instance at the
+slow corner, because ``u_group2`` has the longest top share (533.9 ps) and
+``u_group3`` the longest group half (155.0 ps), which together exceed the
+688 ps by 0.9 ps, so there the top's path must be shortened.
+
 The timing views for the top are written from the functional file without its
 ``set_driving_cell`` line, because the model would otherwise count the clock
 port's driver into every arc. The flow writes that copy beside the views
@@ -142,3 +224,88 @@ mode. The flow sets ``FLOW_SCAN_FREE``, under which the functional file leaves
 the scan multiplexers free, so that hold repair also sees the shift paths, and
 cuts the paths from ``scan_en`` itself, because it only changes while the
 clocks are stopped. Sign-off reads the files without that variable.
+
+Hand-off constraints
+--------------------
+
+The files above refer every budget to a register of the layout, which only
+the sign-off helper can find. The constraints that ``make handoff`` writes
+(``build/handoff/LEVEL/LEVEL_MODE_CORNER.sdc``) stand alone and give each
+port delay from the ideal clock edge instead, so they hold for one layout and
+one corner. They are generated, each with its reference register and its
+arrivals in the header, and never committed.
+
+``scripts/handoff_sdc.tcl`` reads the routed layout as sign-off does, with
+one corner's Liberty and the hand-off parasitics. It sources the level's
+file after the tree, reads the parasitics again and writes the constraints as
+read. Each port delay of budget B that names a reference register is then
+replaced by a figure D, where A is the arrival of the clock's rising edge at
+that register, derates included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Figure
+   * - Input, maximum
+     - D = B + A (late)
+   * - Input, minimum
+     - D = B + A (early)
+   * - Output, maximum
+     - D = B - A (late)
+   * - Output, minimum
+     - D = B - A (early)
+
+At the top's slow corner in functional mode, on the layouts of the record
+"First full pass at both levels", the reference for ``clk`` is
+``u_droop_capture.u_capture.q`` with arrivals of 355.6 ps (early) and 406.9
+ps (late), and for ``ring_clk`` it is ``u_sensor_control.sensor_pin_trim[3]``
+with 290.0 and 339.3 ps. That gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - Maximum (ps)
+     - Minimum (ps)
+   * - ``op_*``, ``rst_n``, ``scan_in[39:0]``
+     - input 320 / 0
+     - 726.9
+     - 355.6
+   * - ``res_*``, ``scan_out[39:0]``
+     - output 300 / 0
+     - -106.9
+     - -355.6
+   * - ``credit_return``
+     - output 350 / 0
+     - -56.9
+     - -355.6
+   * - ``ring_in_*``, ``ring_rst_n``, ``scan_in[40]``
+     - input 1,600 / 0
+     - 1,939.3
+     - 290.0
+   * - ``ring_out_*``, ``scan_out[40]``
+     - output 1,600 / 0
+     - 1,260.7
+     - -290.0
+
+The arrivals at the other corners stand in the files. The written
+constraints also name ``set_operating_conditions -analysis_type
+on_chip_variation``, because the 5% derates are early and late ones. A timer
+must also time recovery and removal checks to match sign-off.
+
+In scan shift mode the files hold the scan flops' ``SE`` pins at 1 in place
+of the ``scan_en`` port. A clock gate whose ``SE`` is held at 1 passes no
+clock edge in the timer, so the registers behind the partition's 89 clock
+gates would be left unclocked, untimed and out of the mean arrival. Holding
+the flops' pins selects the same shift paths and leaves the gates open, as
+``scan_en`` does in the layout. With the port held instead, the partition's
+shift figures were referred to another register than sign-off's, 13 ps
+later for setup.
+
+``make handoff-timing`` checks the result. It reads only the hand-off
+netlist, parasitics, Liberty and constraints of each level in the timer, one
+mode and corner a session, and compares the worst slack at every endpoint
+with the last sign-off run of the same layout. It fails on a difference of
+more than 1 ps or on an endpoint that only one side times.

@@ -11,38 +11,85 @@ vector register file. The ports and registers are specified in
 What you receive
 ----------------
 
+``make handoff`` writes the views of the top (``build/handoff/sfu``) and of
+the lane-group partition (``build/handoff/lane_group``) from the last routed
+layout of each level, with a ``SHA256SUMS`` list in each folder. None of them
+is committed. Each level's files are named after the level:
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - Files
+     - How it is made
+     - Corner
+     - What it leaves out
    * - GDS
-     - The block with both levels merged
+     - ``LEVEL.gds``
+     - The flow's final GDS. The top's holds the partition's GDS and the
+       kit's cells, and ``make handoff`` checks that its ``lane_group`` cell
+       has exactly the partition's own shapes and instances.
+     - -
+     - The SRAMs and the sensor, which have no layout (outline only, from
+       their LEF).
    * - LEF
-     - Abstract of the outline, pins and obstructions
+     - ``LEVEL.lef``
+     - Abstract of the final database by the router, with its occupied
+       layers blocked.
+     - -
+     - Antenna figures.
    * - Liberty
-     - Timing at the block's pins, at the slow and the fast corner
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model of the routed level, each corner in a session of its
+       own, from the functional constraints without ``set_driving_cell``.
+       The partition's are the views that the top was built and signed off
+       with. The top's are timed with the partition's views and the hand-off
+       parasitics.
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
+     - Scan shift mode. Exceptions with ``-through`` or ``-to``. Paths that
+       rest on the SRAMs are estimates (see below).
    * - Netlist
-     - Verilog of both levels, with the scan chains stitched
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+     - Written from the final DEF, without and with supply pins. The top
+       instantiates ``lane_group`` as a module.
+     - -
+     - ``LEVEL.v`` leaves out the cells with supply pins only (fill, decap,
+       taps), which ``LEVEL.pg.v`` keeps.
    * - SPEF
-     - Extracted parasitics of each level, for flat timing
+     - ``LEVEL.spef``
+     - Extracted from the final DEF with the kit's rules and the via
+       resistance of its wire settings, as sign-off extracts it.
+     - All three: the kit has one rule set
+     - The partition's nets, at the top. Read each level's SPEF into its own
+       instances.
    * - SDC
-     - Constraints of the functional and the scan shift mode
+     - ``LEVEL_MODE_CORNER.sdc``, modes ``func`` and ``shift``
+     - The level's constraints as read after the tree, with every port budget
+       written as a figure (see :doc:`constraints`).
+     - One file a corner, since the figures hold the clock arrivals
+     - Nothing that sign-off reads. They hold for this layout only.
    * - Sensor views
-     - LEF, Liberty (slow, typical, fast) and simulation model of
-       ``thermal_droop_sensor``
-   * - Budgets and reports
-     - Port budgets of the lane-group partition, and flat timing reports of
-       both levels with extracted parasitics
-   * - RTL
-     - SystemVerilog of both levels with the testbench and the SRAM models,
-       for simulation at the tile
+     - ``sfu/sensor/``: LEF, Liberty at three corners, simulation model and
+       ``generate.tcl``
+     - Written by ``generate.tcl`` from the figures below, not
+       characterized
+     - SS, TT, FF
+     - The droop alert has no timing arc.
 
-The views are built by make from a clean checkout, as the README describes.
+The SRAMs have typical views only. Every timing and power figure that rests
+on them, the SRAM paths of every Liberty view included, is an estimate and
+carries a 10% derate. RTL and testbench are in the repository.
 
-The sensor's views are written from the analog team's figures, not
-characterized. The SRAMs have typical views only, so every timing and power
-figure that rests on them is an estimate and carries a 10% derate.
+Hand-off timing
+~~~~~~~~~~~~~~~
+
+``make handoff-timing`` times each level from its hand-off views alone, in
+every mode at the three corners, and compares every endpoint with the last
+sign-off run of the same layout. On the layouts of the record "First full
+pass at both levels" it agreed within 0.001 ps at every one of the top's
+36,793 and the partition's endpoints. These figures are preliminary, because
+the top's power grid is being redesigned and both levels will be routed
+again.
 
 The lane-group partition's ports are registered inside it. Its budgets, set
 in ``constraints/lane_group_func.sdc`` and ``constraints/lane_group_shift.sdc``
@@ -65,6 +112,16 @@ each cycle to the top on either side:
 The partition's timing views are written for each corner in a session of its
 own, from constraints without a driving cell, and the top's clock tree
 balances the partitions' clock pins by the insertion that the views give.
+
+``make budget-report`` holds these budgets against flat timing of both
+levels, as :doc:`constraints` describes. On the current layouts every path
+through a group pin meets the flat check, and the inputs but ``in_data``,
+``rst_n`` and ``scan_in`` of ``u_group1`` stay within their budgets. The top
+takes up to 538 ps of the output paths at SS (``out_valid`` of
+``u_group1``), and at FF it needs ``out_data`` of ``u_group2`` held 25 ps
+longer than the 0 ps minimum provides. The budgets are therefore not yet derived
+from the top's paths, and must be set again from the report of the rebuilt
+layout. These figures are preliminary.
 
 Placement and routing
 ---------------------
@@ -175,6 +232,46 @@ and a 4 um halo) free of cells and of all signal wiring but the sensor's own on
 M1 to M6. Only supply straps cross it. Its temperature and droop count are
 read over the ring, and its droop alert stalls issue inside the block. No
 sensor pin is a port of the block.
+
+The sensor's views are written by ``views/sensor/generate.tcl`` from these
+figures, which come from the analog team and are not characterized:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Outline
+     - 12 x 16 um
+   * - Signal pins
+     - 18 on M4 along the north edge, 0.576 um apart: ``clk``, ``enable``,
+       ``trim[3:0]``, ``temperature_valid``, ``temperature[9:0]``,
+       ``droop_alert``
+   * - Supply pins
+     - ``VDD`` and ``VSS`` on M5, 1 um wide
+   * - ``enable``, ``trim``
+     - 80 ps setup and 25 ps hold to the rising edge of ``clk``, 0.6 fF
+   * - ``temperature``, ``temperature_valid``
+     - 60 to 180 ps after the rising edge of ``clk``: 180 ps in the slow view,
+       120 ps in the typical and 60 ps in the fast, with a 20 ps slew and at
+       most 30 fF of load
+   * - ``droop_alert``
+     - Asynchronous, no arc
+   * - Power
+     - 0.3 mW
+
+``clk`` is ``ring_clk`` at the block. ``make check-sensor`` checks the final
+top: no cell in the 4 um halo, no signal but the sensor's 18 nets on M1 to
+M6 over the sensor and its halo, the views against the figures above, and the
+slack at each sensor pin from the last sign-off run of that layout. On the
+layouts of the record "First full pass at both levels" the halo holds no
+cell, and the worst slacks over both modes at the slow and fast corner are
+21.6 ps of hold at ``trim[3]`` and 59.1 ps of hold at ``temperature[1]``
+(fast corner), with more than 1.6 ns of setup at every pin. The keep-out
+check fails there: 12 other nets run on M4 and M5 through the top 1.1 um of
+the halo, where the blockage leaves a corridor open over the sensor's pin
+row. That corridor must be closed to other nets before the block is signed
+off. These figures are preliminary, like the layouts.
 
 Not signed off
 --------------
