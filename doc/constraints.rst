@@ -301,8 +301,8 @@ clock edge in the timer, so the registers behind the partition's 89 clock
 gates would be left unclocked, untimed and out of the mean arrival. Holding
 the flops' pins selects the same shift paths and leaves the gates open, as
 ``scan_en`` does in the layout. With the port held instead, the partition's
-shift figures were referred to another register than sign-off's, 13 ps
-later for setup.
+shift figures were referred to another register than sign-off's, whose late
+arrival was 13 ps earlier.
 
 ``make handoff-timing`` checks the result. It reads only the hand-off
 netlist, parasitics, Liberty and constraints of each level in the timer, one

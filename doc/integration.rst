@@ -86,10 +86,12 @@ Hand-off timing
 ``make handoff-timing`` times each level from its hand-off views alone, in
 every mode at the three corners, and compares every endpoint with the last
 sign-off run of the same layout. On the layouts of the record "First full
-pass at both levels" it agreed within 0.001 ps at every one of the top's
-36,793 and the partition's endpoints. These figures are preliminary, because
-the top's power grid is being redesigned and both levels will be routed
-again.
+pass at both levels" every endpoint agreed within 0.002 ps at the top
+(36,793 endpoints in each mode and corner) and within 0.007 ps in the
+partition (26,688). The top's worst setup slack, 17.6 ps at SS, and its worst
+hold slack, 8.0 ps at FF, came out as sign-off gave them. These figures are
+preliminary, because the top's power grid is being redesigned and both
+levels will be routed again.
 
 The lane-group partition's ports are registered inside it. Its budgets, set
 in ``constraints/lane_group_func.sdc`` and ``constraints/lane_group_shift.sdc``

@@ -134,3 +134,12 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - -
      - 0
      - -
+   * - ``10_handoff`` (hand-off views timed alone)
+     - both
+     - hand-off, checks
+     - +17.6
+     - 0
+     - +8.0
+     - -
+     - -
+     - -
