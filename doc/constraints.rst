@@ -200,6 +200,51 @@ functional mode:
      - -14.6 (``u_group2``, FF)
      - 9.1 / 38.1
 
+The report ends with the budgets that the layout allows for each group of
+pins, over every instance, mode and corner. A maximum must be at least the
+top's largest share and at most what the group's own half leaves, which is
+the share plus the flat slack of the same pin. A minimum must be at most the
+top's smallest share and at least what the group's own hold needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Maximum allowed (ps)
+     - Minimum allowed (ps)
+   * - ``in_data``
+     - 448.9 to 451.9
+     - 7.3 to 56.4
+   * - ``in_func``
+     - 378.8 to 500.6
+     - 5.9 to 102.8
+   * - ``in_mask``
+     - 385.4 to 427.2
+     - 7.7 to 88.1
+   * - ``in_valid``, ``in_table_write``
+     - 341.6 to 437.5
+     - 3.9 to 128.7
+   * - ``rst_n``
+     - 400.8 to 518.2
+     - -2.5 to 62.1
+   * - ``scan_in``
+     - 428.4 to 499.9
+     - none
+   * - ``out_data``
+     - 488.3 to 505.5
+     - -46.7 to -24.8
+   * - ``out_valid``
+     - 538.3 to 546.3
+     - -47.8 to -3.2
+   * - ``scan_out``
+     - none
+     - -42.1 to -14.6
+
+No single minimum fits every ``scan_in`` pin, because the group's hold at
+``scan_in[7]`` of ``u_group3`` needs 27.3 ps while the top gives
+``scan_in[0]`` of ``u_group1`` only 22.8 ps. Each pin meets its flat hold
+check with 32 ps or more.
+
 The top's output half is therefore longer than the derivation above
 assumed. It holds the spread of the derates between the group's late
 reference arrival and the top register's early one, besides the top's own

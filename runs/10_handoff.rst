@@ -111,9 +111,12 @@ the four tables missed:
      - 62.1
      - 400 / 20
 
-Six pending rows (``budget_*``) list them. The budgets were not changed,
-because a new budget redoes both layouts, and the report of the rebuilt top
-is the one to derive them from.
+Six pending rows (``budget_*``) list them. The report's last table gives
+the budgets that the layout allows. No single maximum fits ``scan_out`` and
+no single minimum fits ``scan_in``, and the ``in_data`` maximum must lie
+between 448.9 and 451.9 ps. The budgets were not changed, because a new
+budget redoes both layouts, and the report of the rebuilt top is the one to
+derive them from.
 
 Failing inputs
 --------------

@@ -60,6 +60,7 @@ def main():
     lines = []
     failures = 0
     missed = set()
+    fits = {}
     for mode, corner in SESSIONS:
         path = os.path.join(args.session_dir, f"{mode}_{corner}.pins.tsv")
         if not os.path.isfile(path):
@@ -85,19 +86,26 @@ def main():
                 fail(f"{path}:{number_}: {name} before the reference of {group}")
             _, _, _, early, late = references[group]
 
-            # The top's share of the cycle, counted as the partition's budget counts it
+            # The top's share of the cycle, counted as the partition's budget counts it, and the budget that the
+            # group's own half would still meet (room), each from the edge that binds
             setup_slack = min(slack_max_rise, slack_max_fall)
             hold_slack = min(slack_min_rise, slack_min_fall)
+            late_edges = [(arrival, slack) for arrival, slack in ((max_rise, slack_max_rise), (max_fall, slack_max_fall))
+                          if math.isfinite(arrival) and math.isfinite(slack)]
+            early_edges = [(arrival, slack) for arrival, slack in ((min_rise, slack_min_rise), (min_fall, slack_min_fall))
+                           if math.isfinite(arrival) and math.isfinite(slack)]
+            required = min(arrival + slack for arrival, slack in late_edges) if late_edges else None
+            held = max(arrival - slack for arrival, slack in early_edges) if early_edges else None
             if direction == "input":
-                top_max = max(max_rise, max_fall) - late if math.isfinite(setup_slack) else None
-                top_min = min(min_rise, min_fall) - early if math.isfinite(hold_slack) else None
+                top_max = max(arrival for arrival, _ in late_edges) - late if late_edges else None
+                room_max = required - late if late_edges else None
+                top_min = min(arrival for arrival, _ in early_edges) - early if early_edges else None
+                room_min = held - early if early_edges else None
             else:
-                required = [arrival + slack for arrival, slack in ((max_rise, slack_max_rise), (max_fall, slack_max_fall))
-                            if math.isfinite(arrival) and math.isfinite(slack)]
-                held = [arrival - slack for arrival, slack in ((min_rise, slack_min_rise), (min_fall, slack_min_fall))
-                        if math.isfinite(arrival) and math.isfinite(slack)]
-                top_max = period + late - setup_uncertainty - min(required) if required else None
-                top_min = early + hold_uncertainty - max(held) if held else None
+                top_max = period + late - setup_uncertainty - required if late_edges else None
+                room_max = period + late - setup_uncertainty - max(arrival for arrival, _ in late_edges) if late_edges else None
+                top_min = early + hold_uncertainty - held if early_edges else None
+                room_min = early + hold_uncertainty - min(arrival for arrival, _ in early_edges) if early_edges else None
             budget_max = delays.get((port, "max"))
             budget_min = delays.get((port, "min"))
             if (budget_max is None or budget_min is None) and (top_max is not None or top_min is not None):
@@ -108,6 +116,17 @@ def main():
             key = (pin_group(port), direction, group)
             row = rows.setdefault(key, {"pins": 0, "max": None, "min": None, "setup": math.inf, "hold": math.inf,
                                         "budget_max": budget_max, "budget_min": budget_min})
+
+            # The budgets that this pin allows: the top needs a maximum of at least its share and a minimum of at
+            # most its share, and the group's own half, which the flat slack leaves, bounds them from the other side
+            fit = fits.setdefault(key[:2], {"budget_max": budget_max, "budget_min": budget_min, "need_max": -math.inf,
+                                            "room_max": math.inf, "need_min": math.inf, "room_min": -math.inf})
+            if top_max is not None:
+                fit["need_max"] = max(fit["need_max"], top_max)
+                fit["room_max"] = min(fit["room_max"], room_max)
+            if top_min is not None:
+                fit["need_min"] = min(fit["need_min"], top_min)
+                fit["room_min"] = max(fit["room_min"], room_min)
             row["pins"] += 1
             if top_max is not None and (row["max"] is None or top_max > row["max"]):
                 row["max"] = top_max
@@ -153,6 +172,20 @@ def main():
                              f"{shown(margin_min)[1:]} {shown(row['hold'])}  {verdict}")
             lines.append("")
         print(f"budget-report: {mode} {corner}: {len(rows)} pin groups and instances", flush=True)
+
+    # Budgets that fit every instance, mode and corner of the layout
+    lines.append("Budgets that the layout allows, over both modes and corners (ps)")
+    lines.append(f"  {'Pins':<16} {'Direction':<9} {'Max':>7} {'Allowed':>17}  {'Min':>5} {'Allowed':>17}")
+    for (pins, direction), fit in sorted(fits.items()):
+        def allowed(low, high):
+            if not math.isfinite(low) and not math.isfinite(high):
+                return f"{'no path':>17}"
+            if low > high:
+                return f"{'none':>17}"
+            return f"{low:8.1f} to {high:5.1f}" if math.isfinite(high) else f"{low:8.1f} or more"
+        lines.append(f"  {pins:<16} {direction:<9} {fit['budget_max']:7.0f} {allowed(fit['need_max'], fit['room_max'])}  "
+                     f"{fit['budget_min']:5.0f} {allowed(fit['room_min'], fit['need_min'])}")
+    lines.append("")
 
     for name in sorted(pending - missed):
         lines.append(f"STALE pending row {name}: nothing fails under it")
