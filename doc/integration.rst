@@ -93,6 +93,9 @@ hold slack, 8.0 ps at FF, came out as sign-off gave them. These figures are
 preliminary, because the top's power grid is being redesigned and both
 levels will be routed again.
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
 The lane-group partition's ports are registered inside it. Its budgets, set
 in ``constraints/lane_group_func.sdc`` and ``constraints/lane_group_shift.sdc``
 and counted from the mean clock arrival at its registers, leave 400 ps of
@@ -117,13 +120,14 @@ balances the partitions' clock pins by the insertion that the views give.
 
 ``make budget-report`` holds these budgets against flat timing of both
 levels, as :doc:`constraints` describes. On the current layouts every path
-through a group pin meets the flat check, and the inputs but ``in_data``,
-``rst_n`` and ``scan_in`` of ``u_group1`` stay within their budgets. The top
-takes up to 538 ps of the output paths at SS (``out_valid`` of
-``u_group1``), and at FF it needs ``out_data`` of ``u_group2`` held 25 ps
-longer than the 0 ps minimum provides. The budgets are therefore not yet derived
-from the top's paths, and must be set again from the report of the rebuilt
-layout. These figures are preliminary.
+through a group pin meets the flat check. Every input stays within its
+budget but ``in_data`` and ``rst_n`` of ``u_group1`` and ``scan_in`` of
+every group. The top takes up to 538 ps of the output paths at SS
+(``out_valid`` of ``u_group1``), and at FF it needs ``out_data`` of
+``u_group2`` held 25 ps longer than the 0 ps minimum provides. The budgets
+are therefore not yet derived from the top's paths. They must be set again
+from the report of the rebuilt layout, whose last table gives the range that
+the layout allows for each group of pins. These figures are preliminary.
 
 Placement and routing
 ---------------------
@@ -236,7 +240,9 @@ read over the ring, and its droop alert stalls issue inside the block. No
 sensor pin is a port of the block.
 
 The sensor's views are written by ``views/sensor/generate.tcl`` from these
-figures, which come from the analog team and are not characterized:
+figures. Outline, pins, checks, output delays and power are the
+specification's, while the pin load, slew and load limit are the project's
+own choice. None of them is characterized:
 
 .. list-table::
    :header-rows: 1
@@ -283,5 +289,6 @@ modes. The top passes every check of the sign-off command but its static IR
 drop (11.6% against 1.6%), and its timing across both levels, flat, meets
 setup and hold. The block is therefore not signed off: its power grid must
 carry about 769 mW, and the sensor's supply pins see 1.45% of drop against
-1%. The open rows of :doc:`design_review` name what is left.
+1%. Other signal wires cross the sensor's halo, and the partition's budgets
+do not yet hold the top's paths, as given above. The open rows of :doc:`design_review` name what is left.
 The README gives the sign-off status.
