@@ -143,3 +143,84 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - -
      - -
      - -
+   * - ``10_utilization_attempts`` (chosen outline, rebuilt)
+     - sfu
+     - global route
+     - -182.7
+     - -2.88
+     - -
+     - 816 tracks, 3 edges short
+     - -
+     - 7,267
+   * - ``10_utilization_attempts`` (A, balanced halves)
+     - lane_group
+     - global route
+     - +9.7
+     - 0
+     - -
+     - 695 tracks, 1 edge short
+     - -
+     - 5,231
+   * - ``10_utilization_attempts`` (A, balanced halves)
+     - sfu
+     - global route, failed
+     - -479.5 (after the tree)
+     - -196.1
+     - -
+     - 373,636 tracks
+     - -
+     - 8,321
+   * - ``10_utilization_attempts`` (A, channels alone)
+     - lane_group
+     - global route
+     - +7.1
+     - 0
+     - -
+     - 780 tracks, 2 edges short
+     - -
+     - 5,297
+   * - ``10_utilization_attempts`` (A, channels alone)
+     - sfu
+     - global route
+     - -122.6
+     - -0.73
+     - -
+     - 1,487 tracks, 2 edges short
+     - -
+     - 7,121
+   * - ``10_utilization_attempts`` (B, columns at the goal)
+     - lane_group
+     - global route
+     - -142.8
+     - -7.36
+     - -
+     - 416 tracks, 6 edges short
+     - -
+     - 5,496
+   * - ``10_utilization_attempts`` (B, columns at the goal)
+     - sfu
+     - global route, failed
+     - +13.6 (after the tree)
+     - 0
+     - -
+     - 4,103 tracks, 281 edges short
+     - -
+     - 7,238
+   * - ``10_utilization_attempts`` (B, wider bar)
+     - lane_group
+     - global route
+     - -86.4
+     - -4.57
+     - -
+     - 58 tracks, 4 edges short
+     - -
+     - 5,729
+   * - ``10_utilization_attempts`` (B, wider bar)
+     - sfu
+     - global route
+     - -8.8
+     - -0.009
+     - -
+     - 32 tracks, 0 edges short
+     - -
+     - 7,272
