@@ -3,114 +3,47 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
+# Cores of the flow and of each sign-off run, sized so that everything below fits 15 cores side by side
+flow_threads=${THREADS:-4}
+signoff_threads=${SIGNOFF_THREADS:-2}
+mutant_threads=${MUTANT_THREADS:-6}
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.result
 
-# Run one step, keep its log, count the result; CI_STEPS (a pattern) runs a subset by hand
+# Steps named by CI_STEPS, a pattern given by hand
+selected() {
+    [ -z "${CI_STEPS:-}" ] || [[ $1 =~ $CI_STEPS ]]
+}
+
+# Run one step and keep its log and result. The result file is written first as unfinished, so that
+# a step that never ends counts as failed.
 step() {
     local name=$1
     shift
-    if [ -n "${CI_STEPS:-}" ] && ! [[ $name =~ $CI_STEPS ]]; then
+    if ! selected "$name"; then
         echo "ci: $name left out by CI_STEPS"
         return
     fi
     local log="$out/$name.log"
     local start=$SECONDS
-    echo "ci: $name"
-    if "$@" >"$log" 2>&1; then
-        echo "ci: $name passed ($((SECONDS - start)) s)"
-        passed=$((passed + 1))
-    else
-        echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
-        tail -25 "$log" | sed 's/^/    /'
-        failed=$((failed + 1))
-        failures+=("$name")
-    fi
+    local result=passed
+    echo "unfinished 0" >"$out/$name.result"
+    echo "ci: $name started"
+    "$@" >"$log" 2>&1 || result=FAILED
+    echo "$result $((SECONDS - start))" >"$out/$name.result"
+    echo "ci: $name $result ($((SECONDS - start)) s)"
 }
 
 # Fail a signoff run whose verdict is neither PASS, OPEN nor PARTIAL
 signoff_step() {
     local config=$1
     local folder=$2
-    shift 2
-    signoff run "$config" --out "$out/$folder" -j "${SIGNOFF_THREADS:-4}" "$@" | tee "$out/$folder.verdict"
+    local cores=$3
+    shift 3
+    signoff run "$config" --out "$out/$folder" -j "$cores" "$@" | tee "$out/$folder.verdict"
     grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out/$folder.verdict"
 }
-
-# Run a step in the background; collect it later with gather
-background() {
-    local name=$1
-    shift
-    if [ -n "${CI_STEPS:-}" ] && ! [[ $name =~ $CI_STEPS ]]; then
-        echo "ci: $name left out by CI_STEPS"
-        return
-    fi
-    echo "ci: $name started"
-    ( start=$SECONDS
-      if "$@" >"$out/$name.log" 2>&1; then result=passed; else result=FAILED; fi
-      echo "$result $((SECONDS - start))" >"$out/$name.result" ) &
-}
-
-gather() {
-    local name=$1
-    if [ -n "${CI_STEPS:-}" ] && ! [[ $name =~ $CI_STEPS ]]; then
-        return
-    fi
-    local result seconds
-    read -r result seconds <"$out/$name.result" || result=FAILED
-    if [ "$result" = passed ]; then
-        echo "ci: $name passed ($seconds s)"
-        passed=$((passed + 1))
-    else
-        echo "ci: $name FAILED, last lines of $out/$name.log:"
-        tail -25 "$out/$name.log" | sed 's/^/    /'
-        failed=$((failed + 1))
-        failures+=("$name")
-    fi
-}
-
-# Lock, then design, bench, coverage and mutants at both levels side by side, since their
-# testbench builds are long and single-threaded
-step lock signoff lock
-rm -f "$out"/function-*.result
-for level in lane_group sfu; do
-    background "function-$level" signoff_step "signoff/$level.toml" "$level-function" --only lock,design,bench,coverage,mutants
-done
-
-# Unit tests and the error proof
-step model-error python3 model/check_error.py
-step lane-unit make -C tests/lane test
-step ring-unit bash tests/ring/run.sh verilator
-step control-unit bash tests/control/run_tests.sh
-step xprop bash tests/xprop/run.sh
-
-# Full-size flow at every level, as far as it goes, beside the function checks
-step flow make flow-ci THREADS="$threads"
-
-# Collect the function checks
-wait
-for level in lane_group sfu; do
-    gather "function-$level"
-done
-
-# Constraints and taps before routing, floorplan targets, Vt share, flow results, scan shift
-for level in lane_group sfu; do
-    step "early-def-$level" make early LEVEL="$level"
-    step "early-$level" signoff_step "signoff/$level.toml" "$level-early" --early "build/$level/early/${level}_placed.def"
-    step "floorplan-$level" make check-floorplan LEVEL="$level"
-    step "vt-share-$level" make check-vt-share LEVEL="$level"
-    step "flow-results-$level" make check-flow LEVEL="$level"
-    step "scan-shift-$level" make scan-shift LEVEL="$level"
-done
-
-# Project checks seen to fail on bad inputs
-step check-faults make check-faults
-step mutant-proof make check-mutants
-step flow-faults bash tests/faults/flow_faults.sh
 
 # Name the last stage that the flow reached at a level
 last_stage() {
@@ -128,13 +61,91 @@ last_stage() {
     echo none
 }
 
-# Equivalence of the flow's last netlist with the RTL
-for level in lane_group sfu; do
+# Prove the flow's last netlist of a level equal to the RTL
+equivalence_step() {
+    local level=$1
+    local stage
     stage=$(last_stage "$level")
     echo "ci: $level reached $stage"
     step "equivalence-$level" make equivalence LEVEL="$level" EQUIV_STAGE="$stage"
+}
+
+# Lock
+step lock signoff lock
+
+# Function checks of both levels, each check in a sign-off run of its own. Within one run the command
+# builds the testbench for bench, coverage and mutants one after the other, and each build waits on a
+# single compile of about 17 minutes on one core.
+for level in lane_group sfu; do
+    step "bench-$level" signoff_step "signoff/$level.toml" "$level-bench" "$signoff_threads" --only lock,design,bench &
+    step "coverage-$level" signoff_step "signoff/$level.toml" "$level-coverage" "$signoff_threads" --only coverage &
+    step "mutants-$level" signoff_step "signoff/$level.toml" "$level-mutants" "$mutant_threads" --only mutants &
 done
 
+# Unit tests, error proof and mutant proof
+(
+    step model-error python3 model/check_error.py
+    step lane-unit make -C tests/lane test
+    step ring-unit bash tests/ring/run.sh verilator
+    step control-unit bash tests/control/run_tests.sh
+    step xprop bash tests/xprop/run.sh
+    step mutant-proof make check-mutants
+) &
+
+# Partition to GDS with its views
+step flow-lane_group make --no-print-directory finish abstract LEVEL=lane_group THREADS="$flow_threads"
+step early-def-lane_group make early LEVEL=lane_group
+
+# Partition checks beside the top's flow. None of them makes a flow stage, so that two makes never
+# rewrite one stamp together.
+(
+    step early-lane_group signoff_step signoff/lane_group.toml lane_group-early 4 \
+        --early build/lane_group/early/lane_group_placed.def
+    step floorplan-lane_group make check-floorplan LEVEL=lane_group
+    step vt-share-lane_group make check-vt-share LEVEL=lane_group
+    step flow-results-lane_group make check-flow LEVEL=lane_group
+    step scan-shift-lane_group make scan-shift LEVEL=lane_group
+    step flow-faults bash tests/faults/flow_faults.sh
+) &
+partition_checks=$!
+equivalence_step lane_group &
+partition_equivalence=$!
+
+# Full-size flow at every level, as far as it goes
+step flow make flow-ci THREADS="$flow_threads"
+step early-def-sfu make early LEVEL=sfu
+step early-sfu signoff_step signoff/sfu.toml sfu-early 4 --early build/sfu/early/sfu_placed.def &
+
+# Top checks, after the partition's, whose DEF and scan chains they read
+wait "$partition_checks"
+step floorplan-sfu make check-floorplan LEVEL=sfu
+step vt-share-sfu make check-vt-share LEVEL=sfu
+step flow-results-sfu make check-flow LEVEL=sfu
+step scan-shift-sfu make scan-shift LEVEL=sfu
+
+# Fault cases after the partition's equivalence run, because they empty its synthesis folder
+wait "$partition_equivalence"
+equivalence_step sfu &
+step check-faults make check-faults
+
+# Count the results
+wait
+passed=0
+failed=0
+failures=()
+for result in $(ls -tr "$out"/*.result 2>/dev/null); do
+    name=$(basename "$result" .result)
+    read -r outcome seconds <"$result"
+    if [ "$outcome" = passed ]; then
+        passed=$((passed + 1))
+    else
+        echo "ci: $name $outcome after $seconds s, last lines of $out/$name.log:"
+        tail -25 "$out/$name.log" | sed 's/^/    /'
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+done
+echo "ci: $SECONDS s in all"
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
