@@ -82,14 +82,13 @@ for level in lane_group sfu; do
     step "mutants-$level" signoff_step "signoff/$level.toml" "$level-mutants" "$mutant_threads" --only mutants &
 done
 
-# Unit tests, error proof and mutant proof
+# Unit tests and the error proof
 (
     step model-error python3 model/check_error.py
     step lane-unit make -C tests/lane test
     step ring-unit bash tests/ring/run.sh verilator
     step control-unit bash tests/control/run_tests.sh
     step xprop bash tests/xprop/run.sh
-    step mutant-proof make check-mutants
 ) &
 
 # Partition to GDS with its views
@@ -105,11 +104,11 @@ step early-def-lane_group make early LEVEL=lane_group
     step vt-share-lane_group make check-vt-share LEVEL=lane_group
     step flow-results-lane_group make check-flow LEVEL=lane_group
     step scan-shift-lane_group make scan-shift LEVEL=lane_group
+    equivalence_step lane_group
     step flow-faults bash tests/faults/flow_faults.sh
+    step mutant-proof make check-mutants
 ) &
 partition_checks=$!
-equivalence_step lane_group &
-partition_equivalence=$!
 
 # Full-size flow at every level, as far as it goes
 step flow make flow-ci THREADS="$flow_threads"
@@ -123,8 +122,7 @@ step vt-share-sfu make check-vt-share LEVEL=sfu
 step flow-results-sfu make check-flow LEVEL=sfu
 step scan-shift-sfu make scan-shift LEVEL=sfu
 
-# Fault cases after the partition's equivalence run, because they empty its synthesis folder
-wait "$partition_equivalence"
+# Fault cases, which redo the partition's equivalence run in its folder, beside the top's proof
 equivalence_step sfu &
 step check-faults make check-faults
 
