@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Cores of the flow and of each sign-off run, sized so that everything below fits 15 cores side by side
+# Cores of the flow and of each sign-off run, which together fit the 15 cores of the CI machine
 flow_threads=${THREADS:-4}
 signoff_threads=${SIGNOFF_THREADS:-2}
 mutant_threads=${MUTANT_THREADS:-6}
