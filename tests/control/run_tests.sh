@@ -80,7 +80,11 @@ for lanes in 8 4; do
     package=$build/sfu_pkg_lanes4.sv
   fi
   if build_bench "top_lanes$lanes" sfu_control_tb "$package" "$root/tests/control/sfu_control_tb.sv"; then
-    for test in bypass credits stall overflow table reset; do
+    tests="bypass credits stall overflow table reset"
+    if [ "$lanes" = 8 ]; then
+      tests="$tests droop_count"
+    fi
+    for test in $tests; do
       run_test "${test}_lanes$lanes" "$build/top_lanes$lanes/Vsfu_control_tb" "+test=$test"
     done
   else

@@ -595,6 +595,28 @@ module sfu_control_tb;
     drain(500);
   endtask
 
+  // DROOP_COUNT across its 16-bit wrap, with pulses seven clk edges apart
+  task automatic test_droop_count();
+    logic [15:0] count;
+    $display("droop_count: 65,537 alert pulses");
+    for (int pulse = 1; pulse <= 65537; pulse++) begin
+      @(posedge clk);
+      #100;
+      set_alert(1'b1);
+      #300;
+      set_alert(1'b0);
+      repeat (6) @(posedge clk);
+      if (pulse >= 65535) begin
+        repeat (150) @(posedge clk);
+        ring_read(8'h0C, count);
+        $display("droop_count: DROOP_COUNT %h after %0d pulses", count, pulse);
+        check(count == 16'(pulse), $sformatf("DROOP_COUNT %h after %0d pulses", count, pulse));
+      end
+    end
+    run_stream(10, 0);
+    drain(500);
+  endtask
+
   // Fail on a hang
   initial begin
     #(400_000_000);
@@ -615,6 +637,7 @@ module sfu_control_tb;
       "overflow": test_overflow();
       "table": test_table();
       "reset": test_reset();
+      "droop_count": test_droop_count();
       default: begin
         $display("FAIL unknown test");
         errors++;
