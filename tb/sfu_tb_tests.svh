@@ -120,6 +120,9 @@
     int fall_cycle;
     int stop_edges;
     int worst = 0;
+    int worst_short = 0;
+    int worst_long = 0;
+    int short_count = 0;
     int stalls = 0;
     bit stalled;
     logic [15:0] count_before;
@@ -184,13 +187,24 @@
     settle();
 
     foreach (rises[i]) begin
+      bit short_pulse = widths[i] < clk_period;
       measure_stall(rises[i], falls[i], $sformatf("pulse %0d (%0.3f ns)", i, widths[i]), stop_edges,
                     stalled);
       if (stalled)
         stalls++;
       if (stop_edges > worst && stalled)
         worst = stop_edges;
+      if (stalled && short_pulse && stop_edges > worst_short)
+        worst_short = stop_edges;
+      if (stalled && !short_pulse && stop_edges > worst_long)
+        worst_long = stop_edges;
+      if (short_pulse)
+        short_count++;
     end
+    progress($sformatf("alert to stall, %0d pulses shorter than one clk period: at most %0d edges",
+                       short_count, worst_short));
+    progress($sformatf("alert to stall, %0d alerts of one clk period or longer: at most %0d edges",
+                       rises.size() - short_count, worst_long));
     ring.read_register(REGISTER_DROOP_COUNT, count_after, status);
     check(count_after - count_before == 16'(rises.size()) && stalls == rises.size(),
           $sformatf("DROOP_COUNT moved by %0d for %0d pulses and %0d stalls",
@@ -235,7 +249,14 @@
     for (int long_pulse = 0; long_pulse < 2; long_pulse++)
       for (int cycles_left = 1; cycles_left <= 6; cycles_left++)
         reset_with_alert(cycles_left, long_pulse);
+    progress($sformatf("alert to stall, %0d alerts ending inside rst_n and caught: %s", reset_caught,
+                       reset_caught > 0 ? $sformatf("at most %0d edges after rst_n ended",
+                                                    reset_worst) : "none"));
   endtask
+
+  // Alerts caught across the end of rst_n, and the latest edge of their stall after it
+  int reset_caught = 0;
+  int reset_worst = 0;
 
   // One alert pulse inside rst_n that falls in the cycle that ends a given number of edges
   // before rst_n is first sampled high, then an operation in every cycle after the reset
@@ -248,6 +269,7 @@
     int first_index;
     int reset_end;
     int gaps = 0;
+    int first_gap = 0;
     int last_gap = 0;
     realtime fall_time;
     logic [15:0] count;
@@ -289,13 +311,21 @@
     // An empty issue edge with an operation waiting is a stall
     for (int edge_cycle = reset_end + 2; edge_cycle < reset_end + 14; edge_cycle++)
       if (edge_waiting(edge_cycle) && !edge_issued(edge_cycle)) begin
+        if (gaps == 0)
+          first_gap = edge_cycle;
         gaps++;
         last_gap = edge_cycle;
       end
     ring_cycles(24);
     ring.read_register(REGISTER_DROOP_COUNT, count, status);
-    progress($sformatf("%s pulse falling %0d cycles before the end of rst_n: %0d stalled edges, %s",
+    if (gaps > 0) begin
+      reset_caught++;
+      if (first_gap - reset_end > reset_worst)
+        reset_worst = first_gap - reset_end;
+    end
+    progress($sformatf("%s pulse falling %0d cycles before the end of rst_n: %0d stalled edges%s, %s",
                        long_pulse ? "long" : "short", cycles_left, gaps,
+                       gaps > 0 ? $sformatf(" from edge %0d after it", first_gap - reset_end) : "",
                        $sformatf("DROOP_COUNT %0d", count)));
     if (cleared)
       check(gaps == 0 && count == 16'd0,
