@@ -340,6 +340,15 @@ Unlisted bits read 0 and ignore writes. ``STATUS.clk_in_reset`` follows
 continuously, so a read can be up to 20 ``ring_clk`` cycles old. While
 ``rst_n`` is low the snapshot is not renewed, so these fields keep their
 values from before the reset until a few ``ring_clk`` cycles after it ends.
+After ``ring_rst_n`` they read 0 until the snapshot is loaded again. In both
+cases a read that starts 20 ``ring_clk`` cycles after the reset ends sees
+the ``clk`` domain as it is, whichever cycle of a transfer the reset cut.
+
+``STATUS.table_write_pending`` is 1 while the ``clk`` side holds a table
+write, from the edge that takes it until the write has reached the
+table-read stage of every group, eight ``clk`` cycles. The snapshot catches
+that window only now and then, so a read of 1 is not guaranteed for every
+table write.
 
 An accepted ``TABLE_WRITE`` copies ``TABLE_ADDR`` and ``TABLE_DATA0`` to
 ``TABLE_DATA3`` into the handshake to the ``clk`` domain, then adds one to
@@ -347,13 +356,37 @@ An accepted ``TABLE_WRITE`` copies ``TABLE_ADDR`` and ``TABLE_DATA0`` to
 four data registers and ``TABLE_WRITE`` for each entry. The offset table
 takes bits ``[31:0]`` of the word. The handshake stays busy until the table
 write has reached the table-read stage of every lane and the
-acknowledgement has returned, which takes about 12 ``ring_clk`` cycles.
-A ``TABLE_WRITE`` or an ``ERROR`` write that arrives while it is busy, or
-while the ``clk`` domain is in reset, is refused and changes nothing,
-``TABLE_ADDR`` included. Writing 1 to ``ERROR.queue_overflow`` clears it
-through the same handshake. A ring master that leaves three idle slots after
+acknowledgement has returned. A ``TABLE_WRITE`` or an ``ERROR`` write that
+arrives while it is busy, or while the ``clk`` domain is in reset, is
+refused and changes nothing, ``TABLE_ADDR`` included. Writing 1 to
+``ERROR.queue_overflow`` clears it through the same handshake, and writing 0
+only asks for the status. A ring master that leaves three idle slots after
 each ``TABLE_WRITE`` packet and writes the four data registers between
 two table writes never meets a busy handshake.
+
+The handshake is launched at the ``ring_clk`` edge after the one that
+samples the write's data flit, two edges after its header. The ``clk`` side
+takes the command at the third ``clk`` edge after the launch edge. The
+timing that follows from it is fixed at the nominal clock periods, whatever
+the phase between the clocks, and is given in ``ring_clk`` slots counted
+from the edge that samples the header (slot 0).
+
+.. list-table:: Command timing at 709 ps and 4.0 ns
+   :header-rows: 1
+
+   * - Command
+     - Made in the ``clk`` domain
+     - Busy for headers in slots
+     - Accepted from slot
+   * - ``TABLE_WRITE``
+     - Issue slot of the fifth ``clk`` edge after the launch edge
+     - 3 to 7
+     - 8
+   * - ``ERROR`` write of 1
+     - ``queue_overflow`` cleared at the fourth ``clk`` edge after the
+       launch edge
+     - 3 to 6
+     - 7
 
 ``SENSOR_CONTROL`` drives the sensor's ``enable`` and ``trim`` inputs
 through one ``ring_clk`` register. ``SENSOR_DATA`` is the sensor's output
@@ -388,7 +421,14 @@ Where requests meet
    * - Two requests for this node in consecutive packets
      - Each is answered in its own slots.
    * - ``ERROR`` clear in the cycle an overflow sets it
-     - The set wins.
+     - The set wins. An ``op_valid`` sampled at the third ``clk`` edge after
+       the clear's launch edge sets the flag at the edge of the clear, and
+       ``ERROR`` reads 1. One sampled earlier is cleared.
+   * - ``TABLE_WRITE`` or ``ERROR`` write inside the busy window
+     - Refused with status ``busy`` (see Command timing).
+   * - ``STATUS`` read during a table write
+     - ``table_write_pending`` reads 1 if the snapshot was taken while the
+       ``clk`` side held the write, else 0.
 
 Scan
 ----
@@ -416,3 +456,10 @@ Scan
 Chains 0 to 31 run inside the lane groups (chain ``8*g + c`` is chain *c* of
 group *g*), chains 32 to 39 hold the top's ``clk`` registers and chain 40 its
 ``ring_clk`` registers. Scan shift runs both clocks at 100 MHz.
+
+While ``scan_en`` is high the functional outputs are not defined. A shift
+leaves every register and the table contents undefined, so after
+``scan_en`` falls you must apply both resets at their minimum lengths and
+load the tables again before sending operations that use them. As after any
+reset, an operation is accepted in the first cycle after ``rst_n`` ends and a
+ring request in the first packet after ``ring_rst_n`` ends.
