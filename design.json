@@ -88,7 +88,8 @@
       "+test=special +seed=7",
       "+test=queue +seed=8",
       "+test=tables +seed=9",
-      "+test=resets +seed=10"
+      "+test=resets +seed=10",
+      "+test=crossings +seed=11 +verilator+rand+reset+2"
     ],
     "timescale": "1ps/1ps"
   },

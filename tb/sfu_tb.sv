@@ -90,6 +90,10 @@ module sfu_tb;
   endfunction
 
   // Start both clocks, the ring clock at a random phase
+  // Both run at 100 MHz while shift_clocks is set, as in scan shift.
+  bit shift_clocks = 0;
+  localparam realtime SHIFT_HALF_PERIOD = 5.0;
+
   task automatic run_clocks();
     int period_ps = $rtoi(clk_period * 1000.0 + 0.5);
     realtime high = real'(period_ps / 2) / 1000.0;
@@ -97,12 +101,12 @@ module sfu_tb;
     realtime phase = real'($urandom_range(3999)) / 1000.0;
     fork
       forever begin
-        #(low) clk = 1'b1;
-        #(high) clk = 1'b0;
+        #(shift_clocks ? SHIFT_HALF_PERIOD : low) clk = 1'b1;
+        #(shift_clocks ? SHIFT_HALF_PERIOD : high) clk = 1'b0;
       end
       begin
         #(phase);
-        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+        forever #(shift_clocks ? SHIFT_HALF_PERIOD : ring_period / 2.0) ring_clk = ~ring_clk;
       end
     join_none
   endtask
@@ -334,6 +338,7 @@ module sfu_tb;
   endtask
 
   `include "sfu_tb_tests.svh"
+  `include "sfu_tb_crossings.svh"
 
   // Watchdog
   realtime watchdog_ns = 400000.0;
@@ -368,6 +373,7 @@ module sfu_tb;
       "queue": test_queue();
       "tables": test_tables();
       "ring_reset": test_ring_reset();
+      "crossings": test_crossings();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_report();
