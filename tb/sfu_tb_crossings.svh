@@ -21,23 +21,19 @@
 
   // Both resets at their minimum lengths from the start state, then an access in the
   // first cycle after each
+  // Both are low from time 0 and the edge that first samples each counts, so the
+  // agents hold them one edge fewer. The ring clock's random phase sets their offset.
   task automatic start_exact();
     set_alert(1'b0);
     progress("both resets at their minimum lengths from the start state");
     fork
+      operations.apply_reset(RESET_CYCLES - 1);
       begin
-        clk_cycles($urandom_range(6));
-        fork
-          operations.apply_reset(RESET_CYCLES);
-          begin
-            wait (operations.reset_remaining > 0);
-            send_random(100);
-          end
-        join
+        wait (operations.reset_remaining > 0);
+        send_random(100);
       end
       begin
-        ring_cycles($urandom_range(2));
-        ring.apply_reset(RING_RESET_CYCLES);
+        ring.apply_reset(RING_RESET_CYCLES - 1);
         ring.idle(1);
         ring.post_read(REGISTER_ID, 16'hFFFF, ID_VALUE);
         ring.post_read(REGISTER_CONTROL, 16'hFFFF, 16'h0001);
