@@ -224,3 +224,12 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - 32 tracks, 0 edges short
      - -
      - 7,272
+   * - ``10_bench_gaps``
+     - sfu
+     - bench, mutants and netlist simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
