@@ -233,3 +233,12 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - -
      - -
      - -
+   * - ``10_ci_time`` (clean copy, 6 cores)
+     - both
+     - CI, both levels to GDS
+     - +24.5 and +29.5 (flow check)
+     - 0
+     - +9.8 and +8.6
+     - -
+     - 0
+     - -
