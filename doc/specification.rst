@@ -49,6 +49,29 @@ passes of one cycle each. That is one pass at 8 lanes and two at 4 to 7 lanes.
 A group's data ports are ``LANES`` operands wide, and the sequencer splits each
 vector into its passes.
 
+Size
+~~~~
+
+The requirements estimated about 300,000 cells: 68,000 in each group and
+28,000 at the top. At ``LANES`` = 8 the block synthesized to about 137,000
+cells (136,631 flat, 28,737 in a group and 21,683 at the top,
+``runs/01_first_synthesis.rst``), and the final netlists of both levels hold
+about 189,000 (188,778 flat, without taps, fill and decap cells,
+``runs/09_full_pass.rst``). The difference to the synthesized count is the
+buffers that the layout adds: the clock trees, the port buffers, and timing
+and hold repair.
+
+The difference to the estimate is in the lanes. A lane synthesizes to about
+3,500 cells, of which 689 are registers, against the 7,000 to 8,000 that the
+estimate assumed (``runs/01_first_synthesis.rst``). The function values are
+held in the main and offset tables, which are SRAMs, so a lane's logic is a
+28 x 18 slope multiply with ten radix-4 partial products, a three-row
+reduction, one 44-bit add, normalization and rounding (see
+:doc:`arithmetic`). ``LANES`` is already at the top of its range, so no
+setting brings the block nearer the estimate, and no logic was added to
+reach a size. Every size in :doc:`floorplan` is derived from the synthesized
+netlists.
+
 Clocks and modes
 ----------------
 
@@ -487,9 +510,11 @@ run hottest. A 4 um halo around it holds no cell, which makes a keep-out of
 20 x 24 um. A routing blockage on M1 to M6 covers the sensor and its halo,
 except for a corridor on M4 and M5 through the north halo over the pin row.
 The corridor is needed because a blockage binds every net, the sensor's own
-too. Supply straps may cross the sensor. After routing, the project checks
-that only the sensor's own 18 signal nets have wires in the halo or over the
-sensor.
+too. On M4 the corridor is open only along the pin row and closed above it,
+so that the sensor's wires come down on M5 onto their pins and other nets
+cannot pass through the corridor. Supply straps may cross the sensor. After
+routing, the project checks that only the sensor's own 18 signal nets have
+wires in the halo or over the sensor.
 
 Ring
 ----
@@ -506,10 +531,12 @@ Floorplan
 The outline is a rectangle 3.5 times as long as it is high, because the matrix
 engine lies to the north and the scratchpad to the south. Utilization is
 counted flat, every standard cell and macro of both levels over the core area,
-and the specification starts it at 62% on the synthesized netlists. The
-synthesized block is about 137,000 cells, not the 300,000 of the estimate, and
-at 62% the groups' SRAM pin channels are too narrow to route. The outline is
-621.81 x 177.66 um, which is 52.6% flat. The derivation, the macro placement
+and the specification starts it at 62% on the synthesized netlists. At 62%
+the groups' SRAM pin channels are too narrow to route. The outline is
+621.81 x 177.66 um, which is 52.6% flat on the synthesized netlists and
+54.9% at placement. Three smaller outlines were tried, and none routes and
+closes timing at both levels (``runs/03_outline_resize.rst``,
+``runs/10_utilization_attempts.rst``). The derivation, the macro placement
 and the track budgets are in :doc:`floorplan`.
 
 .. list-table::
@@ -586,30 +613,39 @@ Power
      - M1, M2
      - Followpin rails in the bars, hub and channels
    * - Top
+     - M5
+     - Straps over the top's own cells, on the group's pitch, and over each
+       queue SRAM
+   * - Top
      - M6, M7
-     - Straps joining the groups' M5 pins
+     - Narrow straps, because M6 carries the buses east to west. Over the
+       groups they join the groups' M5 pins.
    * - Top
      - M8, M9
-     - Wide straps at a close pitch, the main grid
+     - Straps of the layers' largest width at a 6 um pitch, the main grid
 
-The tile feeds each rail from bumps on a 50 um pitch, each with a 16 um pad.
-For sign-off, each bump is given as feed points on the M9 straps under its
-pad, not as one point (``signoff/sfu_bumps.toml``, written by
-``make bump-sources``). Both rails have three rows of twelve bumps, and the
-VDD and VSS columns are 25 um apart, so that a VDD and a VSS bump straddle the
-sensor 12.5 um either side of the die center.
+The tile feeds both rails from a checkerboard of bumps with 16 um pads at a
+pitch of 23.09 um, 8 rows of 27, 108 bumps to each rail. One column stands
+over the die center, with a VDD bump over the sensor's south end and a VSS
+bump over its north end. For sign-off, each pad feeds every M9 strap of its
+rail under it at points one micron apart (``signoff/sfu_bumps.toml``, written
+by ``make bump-sources``). The partition's abstract gives its supply pins as
+segments of about 4.32 um, so that the analysis at the top draws a group's
+current along its straps.
 
 The static drop is at most 2% on each rail. It is shared between the levels,
 because their drops add: 0.4% inside a group and 1.6% at the top. The
 sensor's supply pins must see at most 1% for its reference accuracy, which the
 project measures from the top's voltage report.
 
-The analysis loads each SRAM with 3 mW (256x64), 2 mW (256x32) or 2 mW (64x64
-two-port), which makes 96 + 64 + 34 = 194 mW, about 1.5 W/mm\ :sup:`2` over
-the outline before any logic. At the top, each group's supply pins carry that
-group's SRAM and logic power from its own run, and the sensor carries 0.3 mW.
-A run with a macro that has no power fails. The grid is sized from an IR run
-at the floorplan stage.
+The analysis loads each SRAM with its own power at the workload plus the
+specification's figure of 3 mW (256x64), 2 mW (256x32) or 2 mW (64x64
+two-port). The figures alone make 96 + 64 + 34 = 194 mW. At the top, each
+group's supply pins carry that group's SRAM and logic power from its own
+sign-off run, 131.6 mW, and the sensor is loaded with 0.6 mW (0.3 mW from its
+Liberty and 0.3 mW more from the configuration). The top draws 769 mW in all
+(``runs/09_full_pass.rst``). A run with a macro that has no power fails.
+The grid is sized for these loads, and its derivation is in :doc:`floorplan`.
 
 Clock tree
 ----------
@@ -628,8 +664,10 @@ node, the ring registers and the sensor control in the hub, and the sensor's
 Port budgets count from the mean clock arrival at the port registers, and
 those registers must stay within 5% of the period or 30 ps of that mean. The
 west-bar port registers sit at the far end of the trunk from the ``clk`` pin.
-Whether the pin moves or the port registers get an early branch of their own
-is still open (:doc:`design_review`, S1).
+The pin stays at the center, because a pin above the west bar would lengthen
+the trunk to groups 2 and 3 by about 200 um, and the port registers are held
+beside their pins during placement. In the routed top they lie within 8.2 ps
+of their mean at SS (``runs/09_full_pass.rst``).
 
 Scan
 ----
