@@ -67,9 +67,41 @@ the group above 100%).
 The group width is therefore set by its pin channels, and the die follows
 from the group and the west bar. The outline is 621.81 x 177.66 um (658 rows
 of 0.27 um, 11,515 sites of 0.054 um), 3.5 times as long as it is high. It is
-110,471 um2, and the flat utilization at the floorplan is 52.4%. Reaching 62%
-needs either fewer pins per channel (fewer lanes, or SRAMs of another shape)
-or content in the east half that matches the west bar.
+110,471 um2, and the flat utilization is 52.4% at the floorplan and 54.9%
+at placement. Reaching 62% needs either fewer pins per channel (fewer lanes,
+or SRAMs of another shape) or content in the east half that matches the west
+bar.
+
+Three outlines were tried against the 62%, each through global routing at
+both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die (um2)
+     - Flat, placed
+     - Result
+   * - At 62%, table rows with 3.84 um channels (``runs/03_outline_resize.rst``)
+     - 93,700
+     - 62% (synthesized)
+     - the group's global route fails in its pin channels
+   * - Balanced halves: 5.232 um channels, group 1's queue slices in the hub
+       (``runs/10_utilization_attempts.rst``)
+     - 99,036
+     - 61.2%
+     - the top's global route fails, because group 1's slices get their
+       controls across 250 um in the cycle that decides them
+   * - Tables in columns, west bar 52.704 um
+       (``runs/10_utilization_attempts.rst``)
+     - 98,419
+     - 61.9%
+     - both levels route globally, but the group misses setup by 86.4 ps at
+       global route
+
+No outline that routes and closes timing at both levels reaches 62%, so
+the chosen outline stays, and the miss is listed as pending with these
+figures.
 
 Pin channels
 ------------
@@ -455,57 +487,39 @@ The slivers above and below the groups (2.98 um) carry no rows. With rows
 there, repair and hold buffers filled them (5,561 cells), and global routing
 overflowed in them under group 0.
 
-Static IR estimate
-------------------
+Sensor keep-out
+---------------
 
-``make ir`` loads the specification's macro powers (3 mW a ``fakeram_256x64``,
-2 mW a ``fakeram7_256x32`` and a ``fakeregfile_64x64``, 0.3 mW for the
-sensor) and the cells at an activity of 0.1, at the typical corner. A group
-is fed over its M5 straps. The top is fed from a bump array, 50 um apart for
-each rail with 16 um pads, and each group instance draws what its own
-estimate found (40.0 mW of SRAMs and 20.3 mW of cells). These figures rest on
-the typical-only SRAM views and are estimates.
+A placement blockage covers the sensor and its 4 um halo (20 x 24 um), so
+no cell, filler or tap stands there. After the power grid is built, routing
+obstructions cover the same area on M1 to M6 for every net. They leave a
+corridor over the sensor's pin row for its own 18 signal nets, because an
+obstruction binds the sensor's nets too. The corridor spans the signal pins
+and 1 um on each side (12.0 um).
 
 .. list-table::
    :header-rows: 1
 
-   * - Level and place
-     - VDD drop (mV)
-     - VSS rise (mV)
-     - Share of 0.7 V
-     - Limit
-   * - ``lane_group``, worst
-     - 2.0
-     - 2.0
-     - 0.29%
-     - 0.4%
-   * - ``sfu``, hub SRAMs (worst outside the groups)
-     - 9.8
-     -
-     - 1.4%
-     - 1.6%
-   * - ``sfu``, group instances
-     - 25.6
-     - 27.6
-     - 3.9%
-     - 1.6%
-   * - ``sfu``, sensor supply pins
-     - 4.7
-     - 2.8
-     - 0.67%
-     - 1%
+   * - Layer
+     - Open inside the keep-out
+   * - M1 to M3, M6
+     - nothing
+   * - M5
+     - the corridor, from 0.2 um below the pins to the halo's north edge
+   * - M4
+     - the corridor along the pin row only, from 0.2 um below the pins to
+       0.2 um above them
 
-The analysis does not join the groups' M5 pins to the top's straps, and draws each group's 60 mW at one point inside it. The group
-figures at the top therefore overstate the drop, and the grid must be judged
-again with the groups' own grids in the analysis.
+The sensor's wires come down on M5 through the corridor onto their pins.
+M4 is closed above the pin row because the router used it for other nets.
+In the routed top of ``runs/09_full_pass.rst`` the corridor was open on M4
+up to the halo's edge, and the hand-off sensor check found 12 other nets on
+M4 and M5 between y = 99.76 and 100.76 um, inside the halo, whose edge is at
+100.83 um (``runs/10_handoff.rst``). The obstructions stop 0.2 um short of
+the pins, because one that abutted them broke M4 spacing and shorted the via
+enclosures on M5 at every pin. The script is ``flow/sfu/keepout.tcl``. A
+top routed with the closed corridor has not yet been checked.
 
-Sensor keep-out
----------------
-
-A placement blockage covers the sensor and its 4 um halo (20 x 24 um). After
-the power grid is built, routing obstructions cover the same area on M1 to
-M6, except a corridor on M4 and M5 through the north halo over the sensor's
-pin row. The corridor spans the signal pins plus 1 um on each side (12.0 um).
 Supply straps on M5 to M9 are built before the obstructions, so they still
 cross the sensor and reach its M5 supply pins.
 
@@ -520,46 +534,230 @@ router left one violation there.
 Power grid
 ----------
 
+The specification allows a static drop of 2% of the 0.7 V supply on each
+rail, counted from the bumps. The drops of the two levels add, so the limit
+is shared as 0.4% inside a group (2.8 mV) and 1.6% at the top (11.2 mV).
+The sensor's supply pins must see at most 1% (7 mV).
+
+Load
+~~~~
+
+The grid is sized for the load that the sign-off analysis puts on it. Every
+cell draws its power on the testbench workload at the typical corner. Every
+SRAM draws its own Liberty power at the workload plus the specification's
+fixed figure, and every group instance draws the power of the group's own
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Count
+     - Power each
+     - Current each
+   * - Queue SRAM (``fakeregfile_64x64``)
+     - 17
+     - 9.7 mW: 7.7 mW from its Liberty at the workload and the
+       specification's 2 mW
+     - 13.9 mA
+   * - ``lane_group`` instance
+     - 4
+     - 131.6 mW, of which 103.9 mW are its SRAMs
+     - 188 mA
+   * - Sensor
+     - 1
+     - 0.6 mW: 0.3 mW from its Liberty and 0.3 mW added by the
+       configuration
+     - 0.9 mA
+   * - Top, groups included
+     - 1
+     - 769 mW
+     - 1.10 A
+
+The Liberty of the queue SRAM gives 1.345 pJ for every edge at each of its
+two clock pins, which is about 3.8 mW a pin at 1.41 GHz. The group's and the
+top's power come from the sign-off runs of ``runs/09_full_pass.rst``. The
+top draws 769 mW on 0.110 mm\ :sup:`2`, about 7 W/mm\ :sup:`2` or
+10 A/mm\ :sup:`2` on each rail. These figures rest on the SRAMs' typical
+views and are estimates.
+
+The first top grid was sized from the placement estimate of
+``runs/06_top_placement.rst``, which gave a group 60.3 mW and each SRAM the
+specification's figure alone. Under the sign-off load it failed at 11.6% on
+VDD and 8.3% on VSS (``runs/09_full_pass.rst``). The resistor network of
+that layout, solved again with the check's own loads, showed two causes
+(``runs/10_top_power_grid.rst``):
+
+* The check draws a hard block's current at the middle of each of its pin
+  shapes. The group's supply pins were M5 straps of the group's full height,
+  so a group's 188 mA entered on the one row across its middle and ran
+  lengthwise along 0.12 um straps. That was 24 mV of the 56.7 mV at group 0.
+* The west bar had no VDD bump. Its nine queue SRAMs and the port registers
+  drew their current over 30 um of M8 from the first bump column, which was
+  40 mV of the 81.3 mV at the worst SRAM.
+
+Layers
+~~~~~~
+
+The grid is built in four parts by ``flow/sfu/pdn.tcl``: the core grid over
+the whole die, and one grid each over the groups, the queue SRAMs and the
+sensor, which replace the core grid's straps over their macros.
+
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Level
+     - Where
      - Width (um)
      - Pitch (um)
      - Use
    * - M1, M2
-     - both
+     - both levels
      - 0.018
      - 0.54
      - Rails along the rows
    * - M5
-     - both
+     - both levels
      - 0.12
      - 2.16
-     - Group supply pins; top straps over its own cells and SRAMs
+     - Straps over the cells. The group's straps are its supply pins, and
+       the top's have the same pitch and offset.
+   * - M5
+     - over each queue SRAM
+     - 0.216
+     - 4.18
+     - Three pairs, one astride the macro's middle, joined to its M4 supply
+       stripes
    * - M6
-     - top
-     - 0.160
+     - outside the groups, and over the queue SRAMs
+     - 0.16
+     - 4.32
+     - Straps to M7
+   * - M6
+     - over the groups
+     - 0.16
      - 8.64
-     - Straps to the groups' and the sensor's M5 pins
+     - Straps joining the groups' M5 supply pins
    * - M7
-     - top
+     - everywhere but over the queue SRAMs
      - 0.544
      - 10.8
-     - Straps
+     - Straps to M8
+   * - M7
+     - over the queue SRAMs
+     - 0.544
+     - 2.176
+     - Pairs side by side, up to M8
    * - M8, M9
-     - top
-     - 1.6
-     - 9.6
-     - Main grid, fed from the bumps
+     - everywhere
+     - 2.0
+     - 6.0
+     - Main grid under the bumps, M9 north to south
 
-The M5 straps have the same pitch and offset at both levels. The vias from M6
-to M7 and from M8 to M9 use a wider cut pitch than the generator's default
-(0.078 um and 0.114 um), which would break via spacing. The bumps stand on a
-50 um pitch for each rail, with 16 um pads, and one VDD and one VSS bump
-directly over the sensor. The static drop is shared as 0.4% inside a group
-and 1.6% at the top.
+A pitch is that of one VDD and VSS pair. The sizes follow from the layers'
+other uses and from the two causes above.
+
+* M8 and M9 carry power only. Their straps take the layers' largest width
+  (2.0 um) at the wide-wire spacing (1.0 um), so each rail holds a third of
+  each layer, twice the metal of the first grid (1.6 um straps every
+  9.6 um).
+* M6 is the only east-west signal layer over the groups, where M1 to M5
+  are closed, and over the queue SRAMs, and it carries the buses. Its straps
+  are therefore narrow. Over a group they take 160 of the 2,683 M6 tracks.
+  Outside the groups they stand at half that pitch, because the repeater
+  columns in the channels, bars and hub draw their current there.
+* A queue SRAM draws 13.9 mA on 8.36 x 28 um, the densest load on the
+  top's grid. The M5 pair astride each macro's middle lies where
+  the check draws the macro's current from its M4 stripes, and the two other
+  pairs stand clear of the pins at either edge. The M7 pairs at 2.176 um
+  bring that current up to M8 over short M6 runs.
+* The cut pitch of the vias from M6 to M7 (0.078 um) and from M8 to M9
+  (0.114 um) is wider than the generator's default, which breaks via
+  spacing.
+
+The grid was chosen from these trials, each taken through placement and
+global routing with the project's IR estimate (see below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Drop, VDD and VSS
+     - Global route, total overflow
+     - Detailed route
+   * - Grid of ``runs/09_full_pass.rst``
+     - 11.64%, 8.26% (sign-off)
+     - 810
+     - 0 violations
+   * - Wide M6 and dense M7 everywhere
+     - 1.04%, 1.29%
+     - 20,208 (failed)
+     - not run
+   * - Light M6 over the groups and SRAMs, no M7 over the SRAMs
+     - 3.57%, 5.17%
+     - 1,618
+     - not run
+   * - Dense M7 over the SRAMs, M7 at 5.4 um over the groups
+     - 1.47%, 1.39%
+     - 1,521
+     - 1,144 violations, most over group 0
+
+For the figures of the committed grid, with M7 at 10.8 um over the groups,
+see ``runs/10_top_power_grid.rst``.
+
+Bumps
+~~~~~
+
+The tile feeds both rails from a checkerboard of bumps with 16 um pads at a
+pitch of 23.09 um, 8 rows of 27, which gives 108 bumps to each rail. The
+pitch is the largest that fits eight rows of pads into the die height,
+(177.66 - 16) / 7 = 23.09 um. The rows are placed so that two of them lie
+half a pitch north and south of the die center, and the columns so that one
+stands over the die center (x = 310.905 um). That column holds a VDD bump
+over the sensor's south end (y = 77.29 um) and a VSS bump over its north end
+(y = 100.38 um). At this pitch a column also falls over channel A
+(x = 172.37 um) and the first column over the west bar's port registers
+(x = 10.74 um).
+
+The average bump carries 1.10 A / 108 = 10.2 mA. A checkerboard gives each
+rail one bump per 2 x 23.09\ :sup:`2` = 1,066 um\ :sup:`2`, so about 20 of
+each rail stand over a group, about 9.4 mA each for its 188 mA. The first
+grid had 42 bumps a rail on a 50 um pitch.
+
+For sign-off, each pad feeds every M9 strap of its rail under it at points
+one micron apart along the strap, which is two or three straps and 16 points
+a strap. ``scripts/bump_sources.py`` writes these points from the M9 straps of the
+top's floorplan into ``signoff/sfu_bumps.toml`` (``make bump-sources``),
+so the file must be written again whenever the straps or the die move.
+
+Partition supply pins
+~~~~~~~~~~~~~~~~~~~~~
+
+The group's supply pins are its M5 straps, 0.12 um wide and the group's
+full height. The partition's abstract gives each strap as segments of about
+4.32 um, half the pitch of the top's M6 straps over the groups
+(``flow/scripts/abstract.tcl``). The segments cover the same metal, and the
+sign-off check then draws a group's current along the straps, where its
+cells draw it, and no longer on one row. The partition's layout and its own
+sign-off are unchanged. Its own analysis draws each cell's current where
+the cell stands and gives 0.23% (1.61 mV) against 0.4%
+(``runs/09_full_pass.rst``).
+
+Static IR estimate
+~~~~~~~~~~~~~~~~~~
+
+``make ir`` loads the grid as sign-off does. Each cell takes its power from
+the last sign-off run's ``power/instances.tsv``, or from the timer at the
+default activity before any run, and a new cell takes the mean power of its
+master. Each macro adds the specification's power, each group takes its own
+sign-off run's power, and the bump points of ``signoff/sfu_bumps.toml`` are
+the only feed. On the layout of ``runs/09_full_pass.rst`` it read 81.5 mV on
+VDD and 57.8 mV on VSS, the check's own figures to 0.1 mV
+(``runs/10_top_power_grid.rst``). On a new layout it predicts sign-off within
+the change in power between runs. The estimate runs on the open solver,
+because the place-and-route tool's solver spreads a block's current over
+all of its pin metal and reads the rail stubs at the block's edges as
+loaded.
 
 Top-level timing
 ----------------
