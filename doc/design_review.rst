@@ -97,14 +97,23 @@ names the testbench run that covers the row.
      - closed: the routed top has 0 router violations, with M6 use of 62%, 46%, 25% and 4% over groups 0 to 3 at global route; 16 long nets into group 1 that detailed routing took around the crowded west edge of group 0 are routed again by the post-route ECO (``runs/09_full_pass.rst``)
    * - R9
      - The SRAMs alone draw 194 mW on 0.133 mm\ :sup:`2`. At that density,
-       one feed point a bump on a 50 um pitch gives about 3% of drop.
+       one feed point a bump on a 50 um pitch gives about 3% of drop. The
+       first top grid then read 11.6% on VDD and 8.3% on VSS at sign-off
+       (``runs/09_full_pass.rst``). The check draws a hard block's current
+       at the middle of each of its pin shapes, so the group's supply
+       straps, each the group's full height, put a group's 188 mA on one row
+       across its middle, and the west bar had no VDD bump
+       (``runs/10_top_power_grid.rst``).
      - high
-     - Each bump fed over its pad, wide and close M8 and M9 straps, a bump
-       pair over the sensor, 0.4% in a group and 1.6% at the top, grid sized
-       from an IR run at the floorplan stage.
+     - Each bump fed over its pad, 0.4% in a group and 1.6% at the top. The
+       group's supply pins given as 4.32 um segments in its abstract, so the
+       current enters along the straps. Bumps in a checkerboard of both rails
+       at 23.09 um with a column over the sensor, channel A and the west
+       bar's port registers, M8 and M9 straps at their largest width, M6 at
+       4.32 um outside the groups and M7 pairs over the queue SRAMs.
      - ir check at both levels, sensor supply pins from the top's voltage
        report
-     - open: group 0.23% by sign-off; the top's ir check reads 11.6% on VDD and 8.3% on VSS against 1.6%, and the sensor's pins 1.45% against 1%, listed as pending (``runs/09_full_pass.rst``)
+     - open: final figures in ``runs/10_top_power_grid.rst``
    * - R10
      - Four 42 um macros side by side in a 48 um lane-pair slice, with all
        pins on one M4 edge. Three faced a neighbour's back, and their 289
@@ -123,18 +132,30 @@ names the testbench run that covers the row.
      - Utilization counted flat over both levels, and the queue split with
        its columns beside the sensor.
      - project floorplan check (utilization), legal macro placement at both
-       levels
-     - open: flat utilization 52.6%, listed as pending
+       levels, and three outlines tried against 62%
+       (``runs/03_outline_resize.rst``,
+       ``runs/10_utilization_attempts.rst``)
+     - open: 52.6% flat on the synthesized netlists and 54.9% at placement,
+       listed as pending. At 62% the group's pin channels fail global
+       routing. Of the two later attempts, balanced halves fail the top's
+       global route, and tables in columns reach 61.9% at placement
+       (98,419 um\ :sup:`2`) but miss the group's setup by 86.4 ps at global
+       route.
    * - R12
      - A routing blockage on M1 to M6 binds every net, so the sensor's own 18
-       signal pins on M4 could not be reached.
+       signal pins on M4 could not be reached. With a corridor open on M4
+       and M5 over the pin row, the hand-off sensor check found 12 other
+       nets on M4 and M5 in the corridor of the routed top of
+       ``runs/09_full_pass.rst`` (``runs/10_handoff.rst``).
      - medium
-     - A corridor on M4 and M5 through the north halo over the pin row, and a
-       check after routing that only the sensor's nets have wires in the halo
-       or over the sensor.
+     - A corridor on M5 through the north halo over the pin row, open on M4
+       only along the pin row and closed above it
+       (``flow/sfu/keepout.tcl``), and a check after routing that only the
+       sensor's nets have wires in the halo or over the sensor.
      - routed top without opens on those nets, halo check after routing
-       (which must fail on a layout with a foreign wire in the halo)
-     - closed: the routed top has only the sensor's 18 nets in the keep-out and every net routed; the halo check fails on a foreign wire (fault case)
+       (``make check-sensor``, which found the 12 nets)
+     - open until the routed top is checked: 12 other nets in the corridor
+       of ``runs/09_full_pass.rst``, listed as pending
    * - S1
      - The ``clk`` port is at the north edge center, about 300 um from the
        west-bar port registers, which hang at the far end of the trunk. Their
@@ -159,12 +180,17 @@ names the testbench run that covers the row.
        judged on a light load.
      - high
      - The sign-off command loads each group instance with the power of the
-       group's own run, the configuration gives the sensor 0.3 mW and every
-       SRAM kind its power from the specification, and the estimate at the
-       floorplan loaded all of them.
-     - ir check at both levels; estimate 4.7 mV (0.7%) at the sensor's VDD
-       pin (``runs/06_top_placement.rst``)
-     - open: the top's ir check now runs with each group's own power and the bumps of ``signoff/sfu_bumps.toml``, and fails (11.6% on VDD, sensor pins 1.45%), listed as pending (``runs/09_full_pass.rst``)
+       group's own run (131.6 mW), each SRAM with its Liberty power at the
+       workload plus the specification's figure (9.7 mW a queue SRAM), and
+       the sensor with 0.6 mW. The project's estimate (``make ir``) loads the
+       grid the same way and feeds it at the same bump points.
+     - ir check at both levels with these loads, and the sensor's supply
+       pins from the top's voltage report (``make check-sensor-drop``). The
+       first grid, sized on a group of 60.3 mW, gave the sensor's pins 1.45%
+       on VDD and 1.20% on VSS (``runs/09_full_pass.rst``). The grid was
+       sized again for 769 mW, with a VDD and a VSS bump over the sensor
+       (``runs/10_top_power_grid.rst``).
+     - open: final figures in ``runs/10_top_power_grid.rst``
    * - S3
      - A droop alert shorter than one ``clk`` period can fall between two
        edges, and a plain synchronizer misses it, with no stall and no count.
