@@ -1,12 +1,284 @@
 Integration
 ===========
 
-Julgoldite-SFU is delivered as one hardened block for the compute tile. It is
-a rectangle 3.5 times as long as it is high, about 680 x 194 um until the
-first synthesis fixes it (see :doc:`floorplan`). It is placed with the matrix
-engine to its north, the scratchpad to its south and its west edge facing the
-vector register file. The ports and registers are specified in
-:doc:`interface`, and the targets in :doc:`specification`.
+Julgoldite-SFU is delivered as one hardened block for the compute tile,
+621.81 x 177.66 um (0.110 mm\ :sup:`2`), a rectangle 3.5 times as long as
+it is high. You place it with the matrix engine to its north, the
+scratchpad to its south and its west edge facing the vector register file.
+The ports and registers are specified in :doc:`interface`, the targets in
+:doc:`specification`, and the layout inside the block in :doc:`floorplan`.
+
+Pins
+----
+
+Every signal pin is on the block's edge. Operands, results and credits face
+the register file on the west edge, ordered by vector lane from north to
+south so that each operand bit sits beside its result bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - Edge and layer
+     - Place
+   * - ``op_*``, ``res_*``, ``credit_return``
+     - 2,133
+     - west, M4 and M6 in turn
+     - 0.081 um apart, centred on the edge. For each lane ``op_mask`` and
+       ``res_mask`` come first, then ``op_data`` and ``res_data`` bit by
+       bit. The valid, function, tag and credit pins stand between lanes
+       15 and 16.
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - 36
+     - north, M5
+     - 0.48 um apart, ending about 8 um from the east end
+   * - ``clk``
+     - 1
+     - north, M5
+     - at the center of the edge (x = 310.905 um), above the hub
+   * - ``rst_n``
+     - 1
+     - north, M5
+     - above the middle of the west bar (x = 22.032 um)
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - 64
+     - south, M5
+     - each group's eight chains just west of the group
+   * - ``scan_in[39:32]``, ``scan_out[39:32]``
+     - 16
+     - south, M5
+     - under the west bar and the hub, at the ends of each chain
+   * - ``scan_in[40]``, ``scan_out[40]``
+     - 2
+     - south, M5
+     - under the east bar, 4 um from the east end
+   * - ``scan_en``
+     - 1
+     - south, M5
+     - at the center of the edge
+
+The pins are placed by ``flow/sfu/pins.tcl`` and ``flow/sfu/scan_pins.tcl``.
+The hand-off LEF gives their exact shapes.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Budget outside the block
+   * - ``op_valid``, ``op_data``, ``op_func``, ``op_mask``, ``op_tag``
+     - west
+     - input 320 ps
+   * - ``res_valid``, ``res_data``, ``res_mask``, ``res_tag``
+     - west
+     - output 300 ps
+   * - ``credit_return``
+     - west
+     - output 350 ps
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``
+     - north, east end
+     - input and output 1.6 ns
+   * - ``rst_n``
+     - north
+     - input 320 ps
+   * - ``ring_rst_n``
+     - north, east end
+     - input 1.6 ns
+   * - ``scan_in``, ``scan_out``
+     - south
+     - input and output 5.0 ns, shift mode
+
+A budget is counted from the mean clock arrival at the block's port
+registers, not from its clock pin. The Liberty view carries the insertion
+delay from ``clk`` to those registers, so balance your own registers on these
+paths against the arrival that the view gives. For hold, an input may change
+and an output may be taken right at that arrival (a minimum delay of 0). The
+block was timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
+output loaded with 4 fF.
+
+Clocks and resets
+-----------------
+
+You provide two clocks with no phase relation between them:
+
+* ``clk``, 709 ps (1.41 GHz) in functional mode, 10 ns in scan shift.
+* ``ring_clk``, 4.0 ns (250 MHz) in functional mode, 10 ns in scan shift.
+
+The block is closed at SS, 0.63 V and 100 C for setup, and at the slow and the
+fast corner for hold, with a clock uncertainty of 21 ps for setup and 8 ps for
+hold. The jitter of your clocks must fit within that uncertainty.
+
+``clk`` enters at the north edge center. The top's tree reaches the groups'
+clock pins and the top's own registers, which it balances to the groups'
+insertion delay. The mean arrival at the
+port registers is 293.4 ps after the pin at the typical corner
+(``make clock-report``, ``runs/09_full_pass.rst``), and the block's Liberty
+view carries this insertion delay. ``ring_clk`` enters with the ring pins at
+the east end and clocks the ring node, the ring registers, the sensor
+control and the sensor.
+
+Both resets are active low and synchronous, and the block does not
+synchronize them. ``rst_n`` must be asserted and released on ``clk`` and held
+for at least 32 ``clk`` cycles. ``ring_rst_n`` must be asserted and released
+on ``ring_clk`` and held for at least 8 ``ring_clk`` cycles. Either can be
+asserted alone, and the effect of each is given in :doc:`interface`. The
+register file must reset its credit count to 64 with the same ``rst_n``.
+
+The tables survive both resets but have no defined content at power-up. Load
+them over the ring after the first reset and before the first operation.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, with no power domains. Its
+power was measured by the sign-off command on the testbench workload at the
+typical corner only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Block, groups included
+     - Each lane group
+     - Run
+   * - TT, 0.70 V, 25 C
+     - 769 mW (1.10 A)
+     - 131.6 mW, of which 103.9 mW are its SRAMs
+     - ``runs/09_full_pass.rst``
+   * - SS, 0.63 V, 100 C
+     - not measured
+     - not measured
+     -
+   * - FF, 0.77 V, 0 C
+     - not measured
+     - not measured
+     -
+
+These figures are estimates, because the SRAMs have typical views only and
+draw most of a group's power. For the static IR analysis each SRAM also
+carries the specification's fixed figure (3 mW for a main table, 2 mW for an
+offset table or a queue SRAM), and the sensor 0.6 mW.
+
+The block's static drop is at most 2% on each rail, counted from its bumps
+(0.4% inside a group and 1.6% at the top). The drop ahead of the bumps is
+the tile's.
+
+Bumps
+-----
+
+The block is fed from a checkerboard of ``VDD`` and ``VSS`` bumps over its
+whole outline, and its drop was analysed only for this array:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Array
+     - 8 rows of 27, ``VDD`` and ``VSS`` in turn along each row and column
+   * - Pitch, both ways
+     - 23.09 um
+   * - Pad
+     - 16 um
+   * - Bumps on each rail
+     - 108
+   * - First bump (south-west), centre
+     - ``VDD`` at x = 10.735 um, y = 8.015 um
+   * - Bumps over the sensor, centres
+     - ``VDD`` at (310.905, 77.285) um and ``VSS`` at (310.905, 100.375) um
+
+The column at x = 310.905 um stands over the die center, and its ``VDD``
+and ``VSS`` bumps lie over the sensor's south and north ends, to keep its
+supply pins within 1%. Each pad joins the ``M9`` straps of its rail under it,
+which run north to south, 2.0 um wide, one pair every 6.0 um.
+``signoff/sfu_bumps.toml`` gives the feed points that sign-off uses, every
+micron along each strap under a pad. It is generated by
+``scripts/bump_sources.py`` from the block's floorplan (``make
+bump-sources``). If the tile's bumps stand elsewhere, the block's drop must
+be analysed again with their places.
+
+Keep-outs
+---------
+
+The block routes its signals on M1 to M7 and its supply grid on M8 and M9
+over its whole outline. Leave no tile wiring over it.
+
+Inside the block, the sensor at the die center has a keep-out of
+20 x 24 um (x = 300.9 to 320.9 um, y = 76.8 to 100.8 um), the sensor
+and a 4 um halo. It holds no cell, filler or tap, and on M1 to M6 no signal
+wire but the sensor's own 18 nets, which reach their pins through a corridor
+over the pin row on the north side. Supply straps cross it. Nothing at the
+tile level may enter it.
+
+Sensor
+------
+
+The sensor draws 0.3 mW from the block's own ``VDD`` and ``VSS``, through pins
+on M5. Its supply pins must see at most 1% of drop, which is why a bump pair
+stands over it. Its temperature and droop count are read over the ring, and
+its droop alert stalls issue inside the block. No sensor pin is a port of
+the block, and its keep-out is given under Keep-outs.
+
+The sensor's views are written by ``views/sensor/generate.tcl`` from these
+figures. Outline, pins, checks, output delays and power are the
+specification's, while the pin load, slew and load limit are the project's
+own choice. None of them is characterized:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Outline
+     - 12 x 16 um
+   * - Signal pins
+     - 18 on M4 along the north edge, 0.576 um apart: ``clk``, ``enable``,
+       ``trim[3:0]``, ``temperature_valid``, ``temperature[9:0]``,
+       ``droop_alert``
+   * - Supply pins
+     - ``VDD`` and ``VSS`` on M5, 1 um wide
+   * - ``enable``, ``trim``
+     - 80 ps setup and 25 ps hold to the rising edge of ``clk``, 0.6 fF
+   * - ``temperature``, ``temperature_valid``
+     - 60 to 180 ps after the rising edge of ``clk``: 180 ps in the slow view,
+       120 ps in the typical and 60 ps in the fast, with a 20 ps slew and at
+       most 30 fF of load
+   * - ``droop_alert``
+     - Asynchronous, no arc
+   * - Power
+     - 0.3 mW
+
+``clk`` is ``ring_clk`` at the block. ``make check-sensor`` checks the final
+top: no cell in the 4 um halo, no signal but the sensor's 18 nets on M1 to
+M6 over the sensor and its halo, the views against the figures above, and the
+slack at each sensor pin from the last sign-off run of that layout. On the
+layouts of the record "First full pass at both levels" the halo holds no
+cell, and the worst slacks over both modes at the slow and fast corner are
+21.6 ps of hold at ``trim[3]`` and 59.1 ps of hold at ``temperature[1]``
+(fast corner), with more than 1.6 ns of setup at every pin. The keep-out
+check failed there: 12 other nets ran on M4 and M5 through the top 1.1 um of
+the halo, where the corridor over the pin row was open on M4. The corridor
+is now closed on M4 above the pin row (``flow/sfu/keepout.tcl``), and a top
+routed with it has not yet been checked. These figures are preliminary, like
+the layouts.
+
+Scan
+----
+
+The block has 41 scan chains, ``scan_in[40:0]`` to ``scan_out[40:0]``, with
+``scan_en`` common to all. Chains 0 to 31 run inside the lane groups, 32 to 39
+hold the top's ``clk`` registers and chain 40 its ``ring_clk`` registers. No
+chain crosses a clock domain. ``scan_en`` is low in functional mode, and in
+shift mode both clocks run at 100 MHz. ``scan_en`` also opens every clock
+gate. The chains are stitched after placement, so their lengths and order
+come with the netlist. The droop capture is set asynchronously and is not on
+a chain. ``make scan-shift`` shifted through all 41 chains of the routed top
+with none failing (``runs/09_full_pass.rst``).
 
 What you receive
 ----------------
@@ -90,8 +362,8 @@ pass at both levels" every endpoint agreed within 0.002 ps at the top
 (36,793 endpoints in each mode and corner) and within 0.007 ps in the
 partition (26,688). The top's worst setup slack, 17.6 ps at SS, and its worst
 hold slack, 8.0 ps at FF, came out as sign-off gave them. These figures are
-preliminary, because the top's power grid is being redesigned and both
-levels will be routed again.
+preliminary, because the top's power grid has since been redesigned and the
+top will be routed again.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -129,166 +401,17 @@ are therefore not yet derived from the top's paths. They must be set again
 from the report of the rebuilt layout, whose last table gives the range that
 the layout allows for each group of pins. These figures are preliminary.
 
-Placement and routing
----------------------
-
-Operations, results and ``credit_return`` are on the west edge, ordered by
-lane. ``clk`` is on the north edge above the block's center and ``rst_n`` on
-the north edge above the west bar, and the ring ports, ``ring_clk`` and ``ring_rst_n`` on the north edge near the
-east end. The scan ports are on the south edge, each chain near its group.
-
-The block routes its signals on M1 to M7 and its supply grid on M8 and M9 over
-its whole outline. Leave no tile wiring over it.
-
-Port timing
------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Edge
-     - Budget outside the block
-   * - ``op_valid``, ``op_data``, ``op_func``, ``op_mask``, ``op_tag``
-     - west
-     - input 320 ps
-   * - ``res_valid``, ``res_data``, ``res_mask``, ``res_tag``
-     - west
-     - output 300 ps
-   * - ``credit_return``
-     - west
-     - output 350 ps
-   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
-       ``ring_out_data``
-     - north, east end
-     - input and output 1.6 ns
-   * - ``rst_n``
-     - north
-     - input 320 ps
-   * - ``ring_rst_n``
-     - north, east end
-     - input 1.6 ns
-   * - ``scan_in``, ``scan_out``
-     - south
-     - input and output 5.0 ns, shift mode
-
-A budget is counted from the mean clock arrival at the block's port
-registers, not from its clock pin. The Liberty view carries the insertion
-delay from ``clk`` to those registers, so balance your own registers on these
-paths against the arrival that the view gives. For hold, an input may change
-and an output may be taken right at that arrival (a minimum delay of 0). The
-block was timed with every input driven by ``BUFx2_ASAP7_75t_R`` and every
-output loaded with 4 fF.
-
-Clocks and resets
------------------
-
-You provide two clocks with no phase relation between them:
-
-* ``clk``, 709 ps (1.41 GHz) in functional mode, 10 ns in scan shift.
-* ``ring_clk``, 4.0 ns (250 MHz) in functional mode, 10 ns in scan shift.
-
-The block is closed at SS, 0.63 V and 100 C for setup, and at the slow and the
-fast corner for hold, with a clock uncertainty of 21 ps for setup and 8 ps for
-hold. The jitter of your clocks must fit within that uncertainty.
-
-Both resets are active low and synchronous, and the block does not
-synchronize them. ``rst_n`` must be asserted and released on ``clk`` and held
-for at least 32 ``clk`` cycles. ``ring_rst_n`` must be asserted and released
-on ``ring_clk`` and held for at least 8 ``ring_clk`` cycles. Either can be
-asserted alone, and the effect of each is given in :doc:`interface`. The
-register file must reset its credit count to 64 with the same ``rst_n``.
-
-The tables survive both resets but have no defined content at power-up. Load
-them over the ring after the first reset and before the first operation.
-
-Scan
-----
-
-The block has 41 scan chains, ``scan_in[40:0]`` to ``scan_out[40:0]``, with
-``scan_en`` common to all. Chains 0 to 31 run inside the lane groups, 32 to 39
-hold the top's ``clk`` registers and chain 40 its ``ring_clk`` registers. No
-chain crosses a clock domain. ``scan_en`` is low in functional mode, and in
-shift mode both clocks run at 100 MHz. ``scan_en`` also opens every clock
-gate. The chains are stitched after placement, so their lengths and order
-come with the netlist. The droop capture is set asynchronously and is not on
-a chain.
-
-Power
------
-
-The block has one supply, ``VDD`` and ``VSS``. It is fed from the tile's bumps
-on a 50 um pitch for each rail, each with a 16 um pad, over the block's M9
-straps under the pad. One ``VDD`` and one ``VSS`` bump must stand directly over
-the sensor at the block's center.
-
-The block's static drop is at most 2% on each rail, counted from its bumps
-(0.4% inside a group and 1.6% at the top). The drop ahead of the bumps is the
-tile's. The analysis loads the SRAMs with 194 mW together, from the figure
-given for each macro. The logic's power comes from the workload run and is
-given in the README.
-
-Sensor
-------
-
-The sensor draws 0.3 mW from the block's own ``VDD`` and ``VSS``, through pins
-on M5. Its supply pins must see at most 1% of drop, which is why the bump pair
-stands over it. Around it the block keeps a 20 x 24 um keep-out (the sensor
-and a 4 um halo) free of cells and of all signal wiring but the sensor's own on
-M1 to M6. Only supply straps cross it. Its temperature and droop count are
-read over the ring, and its droop alert stalls issue inside the block. No
-sensor pin is a port of the block.
-
-The sensor's views are written by ``views/sensor/generate.tcl`` from these
-figures. Outline, pins, checks, output delays and power are the
-specification's, while the pin load, slew and load limit are the project's
-own choice. None of them is characterized:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - Outline
-     - 12 x 16 um
-   * - Signal pins
-     - 18 on M4 along the north edge, 0.576 um apart: ``clk``, ``enable``,
-       ``trim[3:0]``, ``temperature_valid``, ``temperature[9:0]``,
-       ``droop_alert``
-   * - Supply pins
-     - ``VDD`` and ``VSS`` on M5, 1 um wide
-   * - ``enable``, ``trim``
-     - 80 ps setup and 25 ps hold to the rising edge of ``clk``, 0.6 fF
-   * - ``temperature``, ``temperature_valid``
-     - 60 to 180 ps after the rising edge of ``clk``: 180 ps in the slow view,
-       120 ps in the typical and 60 ps in the fast, with a 20 ps slew and at
-       most 30 fF of load
-   * - ``droop_alert``
-     - Asynchronous, no arc
-   * - Power
-     - 0.3 mW
-
-``clk`` is ``ring_clk`` at the block. ``make check-sensor`` checks the final
-top: no cell in the 4 um halo, no signal but the sensor's 18 nets on M1 to
-M6 over the sensor and its halo, the views against the figures above, and the
-slack at each sensor pin from the last sign-off run of that layout. On the
-layouts of the record "First full pass at both levels" the halo holds no
-cell, and the worst slacks over both modes at the slow and fast corner are
-21.6 ps of hold at ``trim[3]`` and 59.1 ps of hold at ``temperature[1]``
-(fast corner), with more than 1.6 ns of setup at every pin. The keep-out
-check fails there: 12 other nets run on M4 and M5 through the top 1.1 um of
-the halo, where the blockage leaves a corridor open over the sensor's pin
-row. That corridor must be closed to other nets before the block is signed
-off. These figures are preliminary, like the layouts.
-
 Not signed off
 --------------
 
 The lane-group partition is signed off by a whole sign-off run in both
-modes. The top passes every check of the sign-off command but its static IR
-drop (11.6% against 1.6%), and its timing across both levels, flat, meets
-setup and hold. The block is therefore not signed off: its power grid must
-carry about 769 mW, and the sensor's supply pins see 1.45% of drop against
-1%. Other signal wires cross the sensor's halo, and the partition's budgets
-do not yet hold the top's paths, as given above. The open rows of :doc:`design_review` name what is left.
-The README gives the sign-off status.
+modes. On the layouts of the record "First full pass at both levels" the top
+passed every check of the sign-off command but its static IR drop (11.6%
+against 1.6%), the sensor's supply pins saw 1.45% against 1%, and timing
+across both levels, flat, met setup and hold. The top's power grid has since
+been rebuilt for its 769 mW with the bump array above, and the sensor
+corridor closed on M4. For the figures of that layout, see
+``runs/10_top_power_grid.rst``. The flat utilization (54.9% at placement
+against 62%), the die area and the partition's budgets also stand in
+``signoff/pending``. The open rows of :doc:`design_review` name what is
+left, and the README gives the sign-off status.
