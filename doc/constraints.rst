@@ -98,8 +98,8 @@ register on the other. The 709 ps period, less 21 ps of uncertainty, is split
 between them.
 
 The top's half is the longer one. An issue register in the west bar feeds
-group 1, and one in the hub feeds group 3, across 141 um of another group and
-an 8.4 um channel on M6. With clock-to-output of the launching register
+group 1, and one in the hub feeds group 3, across another group (125.28 um)
+and a channel of 5 to 6 um on M6. With clock-to-output of the launching register
 (about 60 ps at the slow corner with derates), about 150 um of buffered wire
 and a transport buffer in the channel, that half needs about 300 ps. The
 group's half is a port buffer and the wire to the input register, which the
