@@ -721,8 +721,9 @@ over the sensor's south end (y = 77.29 um) and a VSS bump over its north end
 
 The average bump carries 1.10 A / 108 = 10.2 mA. A checkerboard gives each
 rail one bump per 2 x 23.09\ :sup:`2` = 1,066 um\ :sup:`2`, so about 20 of
-each rail stand over a group, about 9.4 mA each for its 188 mA. The first
-grid had 42 bumps a rail on a 50 um pitch.
+each rail stand over a group, about 9.4 mA each for its 188 mA. The grid of
+``runs/09_full_pass.rst`` had an array for each rail on a 50 um pitch, three
+rows of twelve, with each pad fed at four points on each strap under it.
 
 For sign-off, each pad feeds every M9 strap of its rail under it at points
 one micron apart along the strap, which is two or three straps and 16 points
