@@ -601,7 +601,7 @@ Layers
 
 The grid is built in four parts by ``flow/sfu/pdn.tcl``: the core grid over
 the whole die, and one grid each over the groups, the queue SRAMs and the
-sensor, which replace the core grid's straps over their macros.
+sensor, which take the place of the core grid's straps over their macros.
 
 .. list-table::
    :header-rows: 1
@@ -664,8 +664,9 @@ other uses and from the two causes above.
 * M6 is the only east-west signal layer over the groups, where M1 to M5
   are closed, and over the queue SRAMs, and it carries the buses. Its straps
   are therefore narrow. Over a group they take 160 of the 2,683 M6 tracks.
-  Outside the groups they stand at half that pitch, because the repeater
-  columns in the channels, bars and hub draw their current there.
+  Outside the groups they stand at 4.32 um, half the pitch over the
+  groups, because the repeater columns in the channels, bars and hub draw
+  their current there.
 * A queue SRAM draws 13.9 mA on 8.36 x 28 um, the densest load on the
   top's grid. The M5 pair astride each macro's middle lies where
   the check draws the macro's current from its M4 stripes, and the two other
@@ -727,8 +728,8 @@ rows of twelve, with each pad fed at four points on each strap under it.
 
 For sign-off, each pad feeds every M9 strap of its rail under it at points
 one micron apart along the strap, which is two or three straps and 16 points
-a strap. ``scripts/bump_sources.py`` writes these points from the M9 straps of the
-top's floorplan into ``signoff/sfu_bumps.toml`` (``make bump-sources``),
+a strap. ``scripts/bump_sources.py`` writes these points from the M9
+straps of the top's floorplan into ``signoff/sfu_bumps.toml`` (``make bump-sources``),
 so the file must be written again whenever the straps or the die move.
 
 Partition supply pins
