@@ -52,10 +52,11 @@ vector into its passes.
 Size
 ~~~~
 
-The requirements estimated about 300,000 cells: 68,000 in each group and
-28,000 at the top. At ``LANES`` = 8 the block synthesized to about 137,000
-cells (136,631 flat, 28,737 in a group and 21,683 at the top,
-``runs/01_first_synthesis.rst``), and the final netlists of both levels hold
+The first estimate of the block was about 300,000 cells: 68,000 in each
+group and 28,000 at the top. At ``LANES`` = 8 the block synthesized to about
+137,000 cells (136,631 flat, 28,737 in a group and 21,683 at the top,
+``runs/01_first_synthesis.rst``). The current netlists synthesize to 134,540
+(4 x 28,282 + 21,412, ``runs/09_full_pass.rst``), and the final netlists of both levels hold
 about 189,000 (188,778 flat, without taps, fill and decap cells,
 ``runs/09_full_pass.rst``). The difference to the synthesized count is the
 buffers that the layout adds: the clock trees, the port buffers, and timing
@@ -65,8 +66,8 @@ The difference to the estimate is in the lanes. A lane synthesizes to about
 3,500 cells, of which 689 are registers, against the 7,000 to 8,000 that the
 estimate assumed (``runs/01_first_synthesis.rst``). The function values are
 held in the main and offset tables, which are SRAMs, so a lane's logic is a
-28 x 18 slope multiply with ten radix-4 partial products, a three-row
-reduction, one 44-bit add, normalization and rounding (see
+28 x 18 slope multiply with ten radix-4 partial products, their reduction
+to three carry-save rows, one 44-bit add, normalization and rounding (see
 :doc:`arithmetic`). ``LANES`` is already at the top of its range, so no
 setting brings the block nearer the estimate, and no logic was added to
 reach a size. Every size in :doc:`floorplan` is derived from the synthesized
