@@ -86,13 +86,13 @@ both levels:
      - 93,700
      - 62% (synthesized)
      - the group's global route fails in its pin channels
-   * - Balanced halves: 5.232 um channels, group 1's queue slices in the hub
-       (``runs/10_utilization_attempts.rst``)
+   * - Balanced halves, with 5.232 um channels and group 1's queue slices
+       in the hub (``runs/10_utilization_attempts.rst``)
      - 99,036
      - 61.2%
      - the top's global route fails, because group 1's slices get their
        controls across 250 um in the cycle that decides them
-   * - Tables in columns, west bar 52.704 um
+   * - Tables in columns and a west bar of 52.704 um
        (``runs/10_utilization_attempts.rst``)
      - 98,419
      - 61.9%
@@ -557,8 +557,8 @@ sign-off run.
      - Current each
    * - Queue SRAM (``fakeregfile_64x64``)
      - 17
-     - 9.7 mW: 7.7 mW from its Liberty at the workload and the
-       specification's 2 mW
+     - 7.7 mW from its Liberty at the workload plus the specification's
+       2 mW, 9.7 mW in all
      - 13.9 mA
    * - ``lane_group`` instance
      - 4
@@ -566,8 +566,8 @@ sign-off run.
      - 188 mA
    * - Sensor
      - 1
-     - 0.6 mW: 0.3 mW from its Liberty and 0.3 mW added by the
-       configuration
+     - 0.3 mW from its Liberty plus 0.3 mW added by the configuration,
+       0.6 mW in all
      - 0.9 mA
    * - Top, groups included
      - 1
