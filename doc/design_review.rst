@@ -105,12 +105,13 @@ names the testbench run that covers the row.
        across its middle, and the west bar had no VDD bump
        (``runs/10_top_power_grid.rst``).
      - high
-     - Each bump fed over its pad, 0.4% in a group and 1.6% at the top. The
-       group's supply pins given as 4.32 um segments in its abstract, so the
-       current enters along the straps. Bumps in a checkerboard of both rails
-       at 23.09 um with a column over the sensor, channel A and the west
-       bar's port registers, M8 and M9 straps at their largest width, M6 at
-       4.32 um outside the groups and M7 pairs over the queue SRAMs.
+     - The drop is shared as 0.4% in a group and 1.6% at the top, and each
+       bump is fed over its pad. The group's abstract gives its supply pins
+       as 4.32 um segments, so that its current enters along the straps. The
+       bumps form a checkerboard of both rails at 23.09 um, with a column
+       over the sensor, over channel A and over the west bar's port
+       registers. M8 and M9 straps take their largest width, M6 stands at
+       4.32 um outside the groups, and M7 pairs cover the queue SRAMs.
      - ir check at both levels, sensor supply pins from the top's voltage
        report
      - open: final figures in ``runs/10_top_power_grid.rst``
