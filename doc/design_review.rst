@@ -178,19 +178,23 @@ names the testbench run that covers the row.
    * - S2
      - The top's IR analysis had no stated load for the four groups or the
        sensor, so the 1.6% share and the 1% at the sensor's pins could be
-       judged on a light load.
+       judged on a light load. The first grid was sized on a placement
+       estimate of 60.3 mW a group. Under each group's own 131.6 mW it read
+       11.6% at the top, and 1.45% on VDD and 1.20% on VSS at the sensor's
+       pins (``runs/09_full_pass.rst``). The check draws a hard block's
+       current at the middle of each of its pin shapes, so the group's
+       whole-height straps put its 188 mA on one row, and the west bar had
+       no VDD bump (``runs/10_top_power_grid.rst``).
      - high
      - The sign-off command loads each group instance with the power of the
        group's own run (131.6 mW), each SRAM with its Liberty power at the
        workload plus the specification's figure (9.7 mW a queue SRAM), and
        the sensor with 0.6 mW. The project's estimate (``make ir``) loads the
-       grid the same way and feeds it at the same bump points.
+       grid the same way and feeds it at the same bump points. The grid was
+       sized again for the top's 769 mW with the fixes of R9, which put a
+       VDD and a VSS bump over the sensor.
      - ir check at both levels with these loads, and the sensor's supply
-       pins from the top's voltage report (``make check-sensor-drop``). The
-       first grid, sized on a group of 60.3 mW, gave the sensor's pins 1.45%
-       on VDD and 1.20% on VSS (``runs/09_full_pass.rst``). The grid was
-       sized again for 769 mW, with a VDD and a VSS bump over the sensor
-       (``runs/10_top_power_grid.rst``).
+       pins from the top's voltage report (``make check-sensor-drop``)
      - open: final figures in ``runs/10_top_power_grid.rst``
    * - S3
      - A droop alert shorter than one ``clk`` period can fall between two
