@@ -511,9 +511,10 @@ run hottest. A 4 um halo around it holds no cell, which makes a keep-out of
 20 x 24 um. A routing blockage on M1 to M6 covers the sensor and its halo,
 except for a corridor on M4 and M5 through the north halo over the pin row.
 The corridor is needed because a blockage binds every net, the sensor's own
-too. On M4 the corridor is open only along the pin row and closed above it,
-so that the sensor's wires come down on M5 onto their pins and other nets
-cannot pass through the corridor. Supply straps may cross the sensor. After
+too. On M4 the corridor is open only along the pin row and closed above it.
+The sensor's wires come down on M5 onto their pins, and other nets cannot
+take M4 through the corridor, as 12 of them did in the routed top of
+``runs/09_full_pass.rst`` (:doc:`design_review`, R12). Supply straps may cross the sensor. After
 routing, the project checks that only the sensor's own 18 signal nets have
 wires in the halo or over the sensor.
 
