@@ -404,9 +404,9 @@ Routing over the groups
 
 M1 to M5 are closed over a group, so the top crosses it east to west on M6
 alone. The group is 171.72 um high, which gives 2,683 M6 tracks at 0.064 um.
-The top's M6 straps over a group are 0.16 um wide on an 8.64 um pitch and take 160 of
-them. The first top grid used 0.288 um straps on a 4.32 um pitch, which took
-480 tracks. The global router counts the nets that cross each group's middle
+The top's M6 straps over a group are 0.16 um wide on an 8.64 um pitch and
+take 160 of them. The first top grid used 0.288 um straps on a 4.32 um
+pitch, which took 480 tracks. The global router counts the nets that cross each group's middle
 on M6 (``make m6-use``, ``build/sfu/reports/m6_use.txt``):
 
 .. list-table::
