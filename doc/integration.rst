@@ -307,7 +307,9 @@ is committed. Each level's files are named after the level:
    * - LEF
      - ``LEVEL.lef``
      - Abstract of the final database by the router, with its occupied
-       layers blocked.
+       layers blocked. The partition's gives each supply strap as segments
+       of about 4.32 um, so that an IR analysis at the top draws the
+       group's current along its straps (see :doc:`floorplan`).
      - -
      - Antenna figures.
    * - Liberty
