@@ -639,7 +639,12 @@ sensor, which take the place of the core grid's straps over their macros.
      - 8.64
      - Straps joining the groups' M5 supply pins
    * - M7
-     - everywhere but over the queue SRAMs
+     - outside the groups and the queue SRAMs
+     - 0.544
+     - 5.4
+     - Straps to M8, both rails in every channel
+   * - M7
+     - over the groups
      - 0.544
      - 10.8
      - Straps to M8
@@ -676,35 +681,11 @@ other uses and from the two causes above.
   (0.114 um) is wider than the generator's default, which breaks via
   spacing.
 
-The grid was chosen from these trials, each taken through placement and
-global routing with the project's IR estimate (see below):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Trial
-     - Drop, VDD and VSS
-     - Global route, total overflow
-     - Detailed route
-   * - Grid of ``runs/09_full_pass.rst``
-     - 11.64%, 8.26% (sign-off)
-     - 810
-     - 0 violations
-   * - Wide M6 and dense M7 everywhere
-     - 1.04%, 1.29%
-     - 20,208 (failed)
-     - not run
-   * - Light M6 over the groups and SRAMs, no M7 over the SRAMs
-     - 3.57%, 5.17%
-     - 1,618
-     - not run
-   * - Dense M7 over the SRAMs, M7 at 5.4 um over the groups
-     - 1.47%, 1.39%
-     - 1,521
-     - 1,144 violations, most over group 0
-
-For the figures of the committed grid, with M7 at 10.8 um over the groups,
-see ``runs/10_top_power_grid.rst``.
+The grid was chosen from trials taken through placement, global routing and
+detailed routing with the project's IR estimate (see below). Wider M6
+straps met the drop at placement but failed routing, and lighter ones
+routed but missed the drop in the channels. The trials and their figures
+are in ``runs/10_top_power_grid.rst``.
 
 Bumps
 ~~~~~

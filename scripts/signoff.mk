@@ -22,15 +22,17 @@ signoff_goal = $(if $(findstring /,$(1)),$(firstword $(subst /, ,$(1))) LEVEL=$(
 	$(filter check-vt-share/%,$(1)), VT_SHARE_INPUT=$(CURDIR)/build/$(notdir $(1))/results/asap7/$(notdir $(1))/base/6_final.v \
 	VT_SHARE_GROUP=$(RESULTS_lane_group)/6_final.v)
 
-# SIGNOFF_STEPS leaves parts out while the target itself is tried (build, run, checks)
+# SIGNOFF_STEPS leaves parts out while the target itself is tried (build, run, checks); SIGNOFF_RUN_ARGS adds
+# options to each level's run, such as --record when the layouts have changed
 SIGNOFF_STEPS ?= build run checks
+SIGNOFF_RUN_ARGS ?=
 SIGNOFF_MAKE = $(MAKE) --no-print-directory $(SIGNOFF_MAKEFILES)
 signoff:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_STATUS) $(SIGNOFF_DIR)/*.log
 	$(if $(filter build,$(SIGNOFF_STEPS)),$(SIGNOFF_MAKE) flow-ci)
 	$(if $(filter build,$(SIGNOFF_STEPS)),$(SIGNOFF_MAKE) $(STAMPS_sfu)/finish)
 	@$(if $(filter run,$(SIGNOFF_STEPS)),$(foreach level,$(SIGNOFF_LEVELS),echo "signoff: running signoff run signoff/$(level).toml"; \
-	  signoff run signoff/$(level).toml >$(SIGNOFF_DIR)/$(level).log 2>&1; \
+	  signoff run signoff/$(level).toml $(SIGNOFF_RUN_ARGS) >$(SIGNOFF_DIR)/$(level).log 2>&1; \
 	  echo "signoff-$(level) $$(tail -n 1 $(SIGNOFF_DIR)/$(level).log)" >>$(SIGNOFF_STATUS);))
 	@$(if $(filter checks,$(SIGNOFF_STEPS)),mkdir -p $(SIGNOFF_DIR); $(foreach check,$(SIGNOFF_CHECKS),\
 	  echo "signoff: running make $(call signoff_goal,$(check))"; \

@@ -8,14 +8,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails, M5 straps on the partitions' pitch, then M6 and M7 up to the M8 and M9 mesh under the bumps
 # M6 straps are narrow, because M6 is the only east-west signal layer over the groups and the queue SRAMs,
-# and stand at half the old pitch outside them, where the repeater columns draw their current. M8 and M9
-# carry power only: their straps are at the layers' maximum width and wide-wire spacing.
+# and stand at half the pitch over the groups outside them, where the repeater columns draw their current.
+# M7 pairs stand 5.4 um apart outside the groups, so that both rails cross every channel. M8 and M9 carry
+# power only: their straps are at the layers' maximum width and wide-wire spacing.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.16
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
