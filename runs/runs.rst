@@ -242,3 +242,21 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - -
      - 0
      - -
+   * - ``10_top_power_grid`` (grid trials, final grid)
+     - sfu
+     - detailed route and ECO
+     - -15.0 (flow, after the ECO)
+     - -0.40
+     - +7.6
+     - 1,538 tracks, 3 edges short
+     - 0
+     - -
+   * - ``10_west_congestion`` (new grid, before the ECO)
+     - sfu
+     - detailed route
+     - -92.8
+     - -1.00
+     - -8.6
+     - 1,538 tracks, 3 edges short
+     - 0
+     - -
