@@ -506,7 +506,8 @@ def check_sensor(block, report, tech, groups):
     report.result("placement blockage over the halo", not uncovered(keepout, placement),
                   f"{len(placement)} placement blockages")
 
-    # Routing blockage on M1 to M6, open only in the M4 and M5 corridor over the pin row
+    # Routing blockage on M1 to M6, open only in the corridor over the pin row: on M5 up to the halo's edge,
+    # on M4 along the pin row alone, so that no other net crosses the corridor east to west
     pins = [rect for _, rect in signal_pin_rects(sensor)]
     pin_span = bounding(pins)
     margin = int(round(CORRIDOR_MARGIN_UM * dbu))
@@ -524,7 +525,10 @@ def check_sensor(block, report, tech, groups):
             corridor = bounding(holes)
             solid = sum((h[2] - h[0]) * (h[3] - h[1]) for h in holes) == (corridor[2] - corridor[0]) * (corridor[3] - corridor[1])
             reaches_pins = corridor[0] <= pin_span[0] and corridor[2] >= pin_span[2] and corridor[1] <= pin_span[1]
-            to_edge = corridor[3] == keepout[3]
+            if name == "M5":
+                to_edge = corridor[3] == keepout[3]
+            else:
+                to_edge = corridor[3] <= pin_span[3] + int(round(0.5 * dbu))
             narrow = corridor[0] >= pin_span[0] - margin - 1 and corridor[2] <= pin_span[2] + margin + 1
             report.result(f"sensor routing blockage on {name}", solid and reaches_pins and to_edge and narrow,
                           f"corridor x {microns(block, corridor[0]):.3f} to {microns(block, corridor[2]):.3f} um, "
