@@ -114,7 +114,7 @@ names the testbench run that covers the row.
        4.32 um outside the groups, and M7 pairs cover the queue SRAMs.
      - ir check at both levels, sensor supply pins from the top's voltage
        report
-     - open: final figures in ``runs/10_top_power_grid.rst``
+     - closed: the top's ir check passes at 1.37% on VDD and 1.36% on VSS against 1.6%, the group's at 0.23% against 0.4%, in the run from a clean checkout (``runs/11_clean_signoff.rst``); the project's estimate read 1.37% and 1.40% on the same layout
    * - R10
      - Four 42 um macros side by side in a 48 um lane-pair slice, with all
        pins on one M4 edge. Three faced a neighbour's back, and their 289
@@ -195,7 +195,7 @@ names the testbench run that covers the row.
        VDD and a VSS bump over the sensor.
      - ir check at both levels with these loads, and the sensor's supply
        pins from the top's voltage report (``make check-sensor-drop``)
-     - open: final figures in ``runs/10_top_power_grid.rst``
+     - closed: the sensor's supply pins see 0.21% on VDD and 0.28% on VSS against 1% in the top's ir report of the run from a clean checkout (``runs/11_clean_signoff.rst``)
    * - S3
      - A droop alert shorter than one ``clk`` period can fall between two
        edges, and a plain synchronizer misses it, with no stall and no count.
