@@ -155,8 +155,8 @@ names the testbench run that covers the row.
        sensor's nets have wires in the halo or over the sensor.
      - routed top without opens on those nets, halo check after routing
        (``make check-sensor``, which found the 12 nets)
-     - open until the routed top is checked: 12 other nets in the corridor
-       of ``runs/09_full_pass.rst``, listed as pending
+     - closed: in the routed top of ``runs/11_clean_signoff.rst`` no net
+       but the sensor's 18 crosses the keep-out (``make check-sensor``)
    * - S1
      - The ``clk`` port is at the north edge center, about 300 um from the
        west-bar port registers, which hang at the far end of the trunk. Their

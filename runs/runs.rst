@@ -260,3 +260,21 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - 1,538 tracks, 3 edges short
      - 0
      - -
+   * - ``11_clean_signoff`` (make signoff, clean checkout)
+     - lane_group
+     - sign-off, whole, and release
+     - +21.8
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 5,218
+   * - ``11_clean_signoff`` (make signoff, clean checkout)
+     - sfu
+     - sign-off, whole
+     - -11.4
+     - -0.017
+     - +6.2
+     - 1,538 tracks, 3 edges short
+     - 0
+     - 7,168
