@@ -141,7 +141,7 @@ The project's own checks
      - failed: ``in_func`` (448.3 ps) and ``in_mask`` (417.7 ps) of group 1
        exceed the 400 ps input budget, besides the rows already pending.
        The budget rows were brought to this run's figures and these two
-       added; the ``rst_n`` row was stale and is removed.
+       added. ``rst_n`` of group 1 takes exactly its 400 ps in func.
 
 
 Not run in this pass: a second whole run of the top with the new pending
