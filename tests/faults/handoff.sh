@@ -105,7 +105,8 @@ done
 expect_failure trim_hold_negative "PASS u_sensor/trim\[0\] hold" "FAIL u_sensor/trim\[0\] hold" \
   "$work/sensor_good.log" "$work/sensor_trim_hold.log" $?
 
-# Budgets: the flat sessions of the last budget report against the group's in_mask budget cut to 100 ps
+# Budgets: the flat sessions of the last budget report against the group's in_table_write budget cut to
+# 100 ps, a pin group that meets its budget and has no pending row
 echo "faults: budgets"
 sessions=build/budgets/sessions
 if [[ ! -s $sessions/func_slow.pins.tsv ]]; then
@@ -115,14 +116,14 @@ else
   mkdir -p "$work/budgets_good" "$work/budgets_bad"
   for mode in func shift; do
     cp "build/handoff-work/lane_group/lane_group_${mode}_slow.read.sdc" "$work/budgets_good/"
-    sed -E 's/^(set_input_delay )400\.0000( -clock \[get_clocks \{clk\}\] -max .*\{in_mask\[)/\1100.0000\2/' \
+    sed -E 's/^(set_input_delay )400\.0000( -clock \[get_clocks \{clk\}\] -max .*\{in_table_write\})/\1100.0000\2/' \
       "build/handoff-work/lane_group/lane_group_${mode}_slow.read.sdc" >"$work/budgets_bad/lane_group_${mode}_slow.read.sdc"
   done
   python3 scripts/budget_report.py "$sessions" "$work/budgets_good" "$work/budgets_good.rpt" --pending signoff/pending \
     >"$work/budgets_good.log" 2>&1
   python3 scripts/budget_report.py "$sessions" "$work/budgets_bad" "$work/budgets_bad.rpt" --pending signoff/pending \
     >"$work/budgets_bad.log" 2>&1
-  expect_failure in_mask_budget_100ps "budget-report: PASS" "FAIL budget max" "$work/budgets_good.log" "$work/budgets_bad.log" $?
+  expect_failure in_table_write_budget_100ps "budget-report: PASS" "FAIL budget max" "$work/budgets_good.log" "$work/budgets_bad.log" $?
 fi
 
 echo "faults: hand-off $passed passed, $failed failed"
