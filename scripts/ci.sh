@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 # Cores of the flow and of each sign-off run, which together fit the 15 cores of the CI machine
-flow_threads=${THREADS:-4}
+flow_threads=${THREADS:-8}
 signoff_threads=${SIGNOFF_THREADS:-2}
 mutant_threads=${MUTANT_THREADS:-6}
 out=build/ci
@@ -41,6 +41,7 @@ signoff_step() {
     local folder=$2
     local cores=$3
     shift 3
+    mkdir -p "$(dirname "$out/$folder")"
     signoff run "$config" --out "$out/$folder" -j "$cores" "$@" | tee "$out/$folder.verdict"
     grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out/$folder.verdict"
 }
@@ -122,9 +123,17 @@ step vt-share-sfu make check-vt-share LEVEL=sfu
 step flow-results-sfu make check-flow LEVEL=sfu
 step scan-shift-sfu make scan-shift LEVEL=sfu
 
+# Hand-off views and the partition budgets against flat timing, beside the top's timing as the sign-off
+# command reads it; the hand-off, sensor and budget fault cases read all three
+step timing-sfu signoff_step signoff/sfu.toml signoff-timing/sfu 4 --only timing &
+timing_run=$!
+step handoff make handoff -j 2 THREADS=2
+step budget-report make budget-report THREADS=4
+wait "$timing_run"
+
 # Fault cases, which redo the partition's equivalence run in its folder, beside the top's proof
 equivalence_step sfu &
-step check-faults make check-faults
+step check-faults env HANDOFF_SIGNOFF_DIR="$PWD/$out/signoff-timing" make check-faults
 
 # Count the results
 wait
