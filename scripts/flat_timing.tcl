@@ -157,6 +157,24 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Count the endpoints that no check reaches, such as the data pins of registers without a clock
+progress "checking for unconstrained endpoints"
+set unconstrained {}
+set unconstrained_count 0
+foreach line [split [captured check_setup -verbose -unconstrained_endpoints] \n] {
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^Warning: There (?:is|are) ([0-9]+) unconstrained endpoints?\.$} $line -> unconstrained_count]} continue
+  if {[regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend unconstrained $pin
+    continue
+  }
+  fail "check_setup: unparsed line '$line'"
+}
+if {$unconstrained_count != [llength $unconstrained]} {
+  fail "check_setup: counted $unconstrained_count unconstrained endpoints but listed [llength $unconstrained]"
+}
+set first_unconstrained [expr {[llength $unconstrained] ? [lindex $unconstrained 0] : "none"}]
+
 # Whole design
 progress "timing"
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -198,6 +216,9 @@ foreach line $warnings { puts "flat timing warning, $line" }
 puts $out ""
 puts $out [format "Setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns $hold_wns $hold_tns]
 puts $out "Worst setup slack across the partition boundary: $setup_crossing ps; hold: $hold_crossing ps"
+puts $out "Unconstrained endpoints: $unconstrained_count"
+foreach pin [lrange $unconstrained 0 19] { puts $out "  $pin" }
+if {$unconstrained_count > 20} { puts $out "  and [expr {$unconstrained_count - 20}] more" }
 puts $out ""
 puts $out "== Worst setup paths"
 puts $out [captured report_checks -path_delay max -group_path_count $path_count -format end]
@@ -268,7 +289,7 @@ if {[info exists ::env(FLAT_BUDGET_PINS)]} {
 # One line for the summary
 set result [open $result_file w]
 puts $result [join [list $mode $corner [format %.1f $setup_wns] [format %.1f $setup_tns] [format %.1f $hold_wns] \
-  [format %.1f $hold_tns] $setup_crossing $hold_crossing] \t]
+  [format %.1f $hold_tns] $setup_crossing $hold_crossing $unconstrained_count $first_unconstrained] \t]
 close $result
-progress [format "setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f, crossing setup %s hold %s ps" \
-  $setup_wns $setup_tns $hold_wns $hold_tns $setup_crossing $hold_crossing]
+progress [format "setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f, crossing setup %s hold %s ps, %d unconstrained endpoints" \
+  $setup_wns $setup_tns $hold_wns $hold_tns $setup_crossing $hold_crossing $unconstrained_count]

@@ -28,7 +28,9 @@ foreach session $sessions {
   set file [open $result]
   set fields [split [string trim [read $file]] \t]
   close $file
-  if {[llength $fields] != 8} { fail "$session: unreadable result line in $result" }
+  if {[llength $fields] != 10 || ![string is integer -strict [lindex $fields 8]]} {
+    fail "$session: unreadable result line in $result"
+  }
   lappend figures $fields
 }
 
@@ -38,11 +40,15 @@ set waived 0
 set used {}
 set verdicts {}
 foreach fields $figures {
-  lassign $fields mode corner setup_wns setup_tns hold_wns hold_tns
-  foreach {check wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_tns] {
+  lassign $fields mode corner setup_wns setup_tns hold_wns hold_tns setup_crossing hold_crossing unconstrained first
+  set checks [list setup [expr {$setup_wns >= 0}] "WNS $setup_wns ps, TNS $setup_tns ps" \
+    hold [expr {$hold_wns >= 0}] "WNS $hold_wns ps, TNS $hold_tns ps" \
+    unconstrained [expr {$unconstrained == 0}] \
+    "$unconstrained endpoints[if {$unconstrained} { string cat ", first: $first" }]"]
+  foreach {check passed figure} $checks {
     set key flat_timing_${check}_${mode}_$corner
-    set text "$check $mode $corner: WNS $wns ps, TNS $tns ps"
-    if {$wns >= 0} {
+    set text "$check $mode $corner: $figure"
+    if {$passed} {
       lappend verdicts "PASS $text"
       continue
     }
@@ -74,10 +80,12 @@ puts $out "Top clock tree: [expr {$::env(FLAT_TOP_TREE) eq "1" ? "built, clocks 
 puts $out "Partition: $::env(FLAT_GROUP_NETLIST) with $::env(FLAT_GROUP_SPEF)"
 puts $out "The kit has one set of extraction rules, so each level's parasitics serve both corners."
 puts $out ""
-set format "%-6s %-6s %10s %12s %10s %12s %15s %14s"
-puts $out [format $format Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "Crossing setup" "Crossing hold"]
-foreach fields $figures { puts $out [format $format {*}$fields] }
-puts $out "All figures in ps. Crossing: worst slack of a path through a lane_group pin."
+set format "%-6s %-6s %10s %12s %10s %12s %15s %14s %14s"
+puts $out [format $format Mode Corner "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS" "Crossing setup" "Crossing hold" \
+  "Unconstrained"]
+foreach fields $figures { puts $out [format $format {*}[lrange $fields 0 8]] }
+puts $out "Slack figures in ps. Crossing: worst slack of a path through a lane_group pin. Unconstrained: endpoints"
+puts $out "without a timing check."
 puts $out ""
 foreach line $verdicts { puts $out $line }
 foreach session $sessions {
