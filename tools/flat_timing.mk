@@ -5,6 +5,8 @@ FLAT_EXE ?= $(PNR_EXE)
 FLAT_THREADS ?= 4
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
+FLAT_SDC_func ?= $(CURDIR)/constraints/sfu_func.sdc
+FLAT_SDC_shift ?= $(CURDIR)/constraints/sfu_shift.sdc
 FLAT_TYPICAL_MACROS = fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 FLAT_SETTINGS = $(FLAT_DIR)/settings.txt
 flat_setting = $(shell sed -n 's/^$(1): *//p' $(FLAT_SETTINGS))
@@ -47,7 +49,7 @@ define flat_session
 	  FLAT_GROUP_MODULE=lane_group FLAT_GROUP_NETLIST=$(FLAT_GROUP_NETLIST) FLAT_GROUP_SPEF=$(FLAT_GROUP_SPEF) \
 	  FLAT_TOP_MODULE=sfu FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  FLAT_TOP_PARASITICS="$(FLAT_TOP_PARASITICS)" FLAT_TOP_TREE=$(FLAT_TOP_TREE) \
-	  FLAT_SDC=$(CURDIR)/constraints/sfu_$(1).sdc FLAT_TYPICAL_MACROS="$(FLAT_TYPICAL_MACROS)" \
+	  FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_TYPICAL_MACROS="$(FLAT_TYPICAL_MACROS)" \
 	  FLAT_REPORT=$(FLAT_DIR)/sessions/$(1)_$(2).rpt FLAT_RESULT=$(FLAT_DIR)/sessions/$(1)_$(2).result \
 	  $(FLAT_EXE) -no_init -threads $(FLAT_THREADS) -exit $(CURDIR)/scripts/flat_timing.tcl >$(FLAT_DIR)/sessions/$(1)_$(2).log 2>&1; \
 	  result=$$?; grep '^flat-timing: ' $(FLAT_DIR)/sessions/$(1)_$(2).log; \
