@@ -28,33 +28,7 @@ proc record {check passed label figure} {
 
 proc ps {seconds} { format %.1f [expr {$seconds * 1e12}] }
 
-# The kit's ICG cells carry the CLK to GCLK fall in an arc with the condition (ENA) + (!ENA * SE), beside an
-# arc without one that holds the only rise. The timer switches off an arc without a condition once another
-# arc between the same pins is true, so with scan_en held at 1 in shift mode GCLK keeps only its fall and the
-# registers behind the gate get no clock. Read the sequential libraries with that condition dropped, so that
-# both arcs stay on at any value of ENA and SE.
-proc clock_gate_view {lib} {
-  global work_dir mode
-  set name [file tail $lib]
-  set file [open $lib]
-  if {[file extension $name] eq ".gz"} {
-    zlib push gunzip $file
-    set name [file rootname $name]
-  }
-  set text [read $file]
-  close $file
-  set gates [llength [regexp -all -inline {\n\s*cell \(ICG[^)]*\)} $text]]
-  if {!$gates} { return $lib }
-  set arcs [regsub -all {(\n\s*timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-  if {$arcs != $gates} { error "$lib has $gates clock gate cells but $arcs conditional CLK to GCLK arcs" }
-  file mkdir $work_dir/liberty_$mode
-  set view $work_dir/liberty_$mode/$name
-  set file [open $view w]
-  puts -nonewline $file $text
-  close $file
-  progress "clock gate arcs of $gates cells opened in [file tail $view]"
-  return $view
-}
+source [file join [file dirname [info script]] clock_gate_view.tcl]
 
 proc check_layout {block} {
   global stage work_dir routed
@@ -177,7 +151,9 @@ proc run_checks {} {
   progress "reading libraries and $::env(FLOW_CHECK_DEF)"
   define_corners slow fast
   foreach corner {slow fast} {
-    foreach lib [dict get $vars [string toupper $corner]_LIB_FILES] { read_liberty -corner $corner [clock_gate_view $lib] }
+    foreach lib [dict get $vars [string toupper $corner]_LIB_FILES] {
+      read_liberty -corner $corner [clock_gate_view $lib $work_dir/liberty_$mode]
+    }
   }
   read_lef [dict get $vars TECH_LEF]
   read_lef [dict get $vars SC_LEF]

@@ -8,6 +8,8 @@ set group_module $::env(FLAT_GROUP_MODULE)
 set path_count [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : 5}]
 file delete -force $result_file
 
+source [file join [file dirname [info script]] clock_gate_view.tcl]
+
 proc progress {text} {
   puts "flat-timing: $::mode $::corner: $text"
   flush stdout
@@ -56,13 +58,20 @@ foreach file $inputs {
   if {![file isfile $file] || ![file readable $file] || [file size $file] == 0} { fail "missing or empty input $file" }
 }
 
-# Read the physical views, then one corner's Liberty
+# Read the physical views, then one corner's Liberty with the clock gates' arcs opened as the flow check
+# reads them
 progress "reading [llength $::env(FLAT_LEFS)] LEF and [llength $::env(FLAT_LIBS)] Liberty files"
 foreach lef $::env(FLAT_LEFS) {
   if {[catch {read_lef $lef} message]} { fail "read_lef $lef: $message" }
 }
+set view_dir [file join [file dirname $report_file] liberty_${mode}_$corner]
+set libs {}
 foreach lib $::env(FLAT_LIBS) {
-  if {[catch {read_liberty $lib} message]} { fail "read_liberty $lib: $message" }
+  if {[catch {
+    set view [clock_gate_view $lib $view_dir]
+    read_liberty $view
+  } message]} { fail "read_liberty $lib: $message" }
+  lappend libs $view
 }
 if {[llength [get_lib_cells -quiet */$group_module]]} {
   fail "a Liberty view of $group_module is loaded, so the partition would not be timed from its netlist"
@@ -206,7 +215,7 @@ puts $out "Top clock tree: [expr {$tree_built ? "built, clocks propagated" : "no
 puts $out "Partition netlist: $::env(FLAT_GROUP_NETLIST)"
 puts $out "Partition parasitics: $::env(FLAT_GROUP_SPEF), read into [join $groups {, }]"
 puts $out "Constraints: $::env(FLAT_SDC)"
-puts $out "Liberty ($corner): [join $::env(FLAT_LIBS) "\n  "]"
+puts $out "Liberty ($corner): [join $libs "\n  "]"
 puts $out "Typical-only macros derated 10%: [join [lsort -unique [lmap cell $typical_cells { get_name $cell }]] {, }]"
 puts $out "Cells: $leaf_total, of which [join [lmap {group count} $group_leaves { format "%s %d" $group $count }] {, }]"
 puts $out ""
