@@ -57,6 +57,35 @@ proc eco_slew_nets {} {
   return $nets
 }
 
+# Nets of the paths that miss setup whose pins span over 60 um and whose wire is 1.5 times that or longer
+proc eco_detoured_path_nets {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        lappend xs $x
+        lappend ys $y
+      }
+      if {[llength $xs] < 2} continue
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+        - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$span > 60.0 && [$wire getLength] / double($dbu) >= 1.5 * $span} { dict set nets [$net getName] $net }
+    }
+  }
+  return $nets
+}
+
 # Nets that the router's violation report names
 proc eco_violation_nets {block report} {
   set nets {}
@@ -71,15 +100,16 @@ proc eco_violation_nets {block report} {
   return $nets
 }
 
-# Destroy the nets' wires and route them again; the nets of any violation left get one more pass
-proc eco_route {block nets} {
+# Destroy the nets' wires and route them again; the nets of any violation left get one more pass. Options
+# (such as -allow_congestion) go to the global router's first pass.
+proc eco_route {block nets args} {
   set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   for {set pass 0} {$pass < 2} {incr pass} {
     dict for {name net} $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental
+    global_route -end_incremental {*}[expr {$pass == 0 ? $args : {}}]
     file delete $report
     detailed_route -output_drc $report -verbose 1
     set violations [detailed_route_num_drvs]
@@ -164,6 +194,24 @@ for {set round 0} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   eco_route $block $nets
   eco_extract $spef
   eco_report "round $round"
+}
+
+# Nets still over the slew limit, and detoured nets on paths that miss setup, are the longest buses across
+# group 0, routed two to three times their length round the crowded band of M6 there (runs/12_top_eco.rst).
+# Each detour round routes them again with the M6 and M7 capacity margin lifted and congestion allowed, so that
+# global routing gives them the direct path and detailed routing moves their neighbours aside; neighbours
+# pushed over the limit in turn are taken in the next round. No timing repair runs here, because it takes
+# the wires off every net that it tries, kept or not, and those then crowd the band again.
+for {set round 0} {$round < $::env(ECO_DETOUR_ROUNDS)} {incr round} {
+  set nets [dict merge [eco_slew_nets] [eco_detoured_path_nets $block]]
+  puts "eco: detour round $round, [dict size $nets] nets over the slew limit or detoured on failing paths"
+  if {[dict size $nets] == 0} break
+  global_route -start_incremental
+  set_global_routing_layer_adjustment M6-M7 0
+  eco_route $block $nets -allow_congestion
+  source $::env(FASTROUTE_TCL)
+  eco_extract $spef
+  eco_report "detour round $round"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -11,3 +11,6 @@ export ECO_MAX_SLEW = 305
 
 # Rounds after the first, each repairing timing where it misses and routing the changed nets again
 export ECO_ROUNDS = 4
+
+# Rounds that route the nets still over the slew limit again with the M6 and M7 capacity margin lifted
+export ECO_DETOUR_ROUNDS = 4
