@@ -103,8 +103,24 @@ Not checked
 -----------
 
 The top's flow-results check was not run after the change. The top has no
-clock gate outside its partitions, so its figures should not move. The flat
-timing across both levels still reads the stock libraries and does not count
-unconstrained endpoints, so its shift figures in ``09_full_pass`` most likely
-leave the gated registers of the four groups untimed. It was not run again.
-Only the new case of the fault script was run, not the whole script.
+clock gate outside its partitions, so its figures should not move. Only the
+new case of the fault script was run, not the whole script.
+
+Flat timing across both levels
+-------------------------------
+
+Flat timing was later made to count unconstrained endpoints in every session
+and to fail on any (``scripts/flat_timing.tcl``), and it now reads the same
+clock gate view (``scripts/clock_gate_view.tcl``, shared with the flow-results
+check). On the layouts of ``11_clean_signoff`` the stock libraries already gave
+0 unconstrained endpoints in both modes at both corners, because the timer that
+runs flat timing switches off only the arc whose condition is true and keeps
+the unconditioned rise. Slack did not change with the clock gate view (func
+slow setup -15.1 ps, shift slow setup 186.2 ps, shift fast hold 5.7 ps). With
+one clock gate held shut in the shift constraints the check fails as it should:
+
+.. code-block:: text
+
+    flat-timing: FAIL unconstrained shift slow: 370 endpoints, first: u_group0/gen_lane[0].u_lane.active[4]$_DFF_P_/SI (flat_timing_unconstrained_shift_slow)
+
+That case is part of ``tests/faults/run.sh``.

@@ -107,6 +107,19 @@ for case in good:0.6995 bad:0.6910; do
 done
 expect_failure sensor_drop "sensor supply drop" "$work/sensor_drop_good.log" "$work/sensor_drop_bad.log" $status
 
+# Flat timing: the layouts as built, then the shift constraints with one clock gate held shut, whose
+# registers then have no clock
+echo "faults: flat timing"
+"${make_checks[@]}" flat-timing FLAT_DIR="$work/flat_good" >"$work/flat_good.log" 2>&1
+{
+  cat constraints/sfu_shift.sdc
+  echo 'set gate [lindex [get_cells -hier -filter {ref_name =~ ICG*}] 0]'
+  echo 'set_case_analysis 0 [get_pins -of_objects $gate -filter {lib_pin_name == ENA || lib_pin_name == SE}]'
+} >"$work/sfu_shift_gate_closed.sdc"
+"${make_checks[@]}" flat-timing FLAT_DIR="$work/flat_gate_closed" FLAT_SDC_shift="$work/sfu_shift_gate_closed.sdc" \
+  >"$work/flat_gate_closed.log" 2>&1
+expect_failure gate_closed "unconstrained shift slow" "$work/flat_good/flat_timing.rpt" "$work/flat_gate_closed.log" $?
+
 # Hand-off, sensor and budget checks, which count as one step here
 if tests/faults/handoff.sh; then
   passed=$((passed + 1))
