@@ -278,3 +278,21 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - 1,538 tracks, 3 edges short
      - 0
      - 7,168
+   * - ``12_top_eco`` (ECO with detour rounds, flow)
+     - sfu
+     - post-route ECO
+     - -10.7
+     - -0.36
+     - +7.6
+     - 1,538 tracks, 3 edges short
+     - 0
+     - 7,168
+   * - ``13_top_signoff`` (sign-off of the layout of ``12_top_eco``)
+     - sfu
+     - sign-off, whole
+     - +0.8
+     - 0
+     - +6.2
+     - 1,538 tracks, 3 edges short
+     - 0
+     - 7,168

@@ -28,13 +28,13 @@ sfu,core_area_um2,110471
 sfu,die_area_um2,110471
 sfu,excepted_endpoints,430
 sfu,exceptions,12
-sfu,hold_slack_ns,0.00617
+sfu,hold_slack_ns,0.006177
 sfu,issue_efficiency,1
 sfu,latency_excess_cycles,15
 sfu,max_delays_ns,0.709
 sfu,period_ns,0.709
-sfu,power_mw,770.332
-sfu,setup_slack_ns,-0.011351
+sfu,power_mw,770.325
+sfu,setup_slack_ns,0.000809
 sfu,synth_cells,21412
 sfu,timed_endpoints,36800
-sfu,wire_length_um,1.18175e+06
+sfu,wire_length_um,1.181e+06
