@@ -823,21 +823,33 @@ The top is repaired once more after detailed routing, against its own
 extracted parasitics (``flow/scripts/eco.tcl``, settings in
 ``flow/sfu/eco.mk``). The repair after global routing is skipped at the top,
 because it had not finished one pass in 15 minutes, so the routed top first
-misses setup on the long wires from the west bar across group 0 (-121.5 ps
+misses setup on the long wires from the west bar across group 0 (-92.8 ps
 into ``u_group1``) and hold by a few ps at the fast corner.
 
-About 1,400 of the top nets over 60 um are routed at 1.5 to 2.9 times their
-half-perimeter. At the west edge of group 0 every bus to the far groups must
-climb to M6, and global routing there asks for up to 161% of what detailed
-routing can fill. The worst of these wires reach 0.75 ns of slew at their
-load, and no repeater can stand over group 0 to split them. The ECO therefore
-routes such nets again instead of buffering them. ``repair_design`` on the
-extracted top buffered 2,119 nets and left 8,045 router violations.
+About 1,820 nets cross group 0, all on M6, and they are not spread evenly.
+Lanes 16 to 31 of the west edge, whose 1,024 operand and result nets go to and
+from the far half of the queue in the hub, stand in the south half of the
+edge, and group 1's buses meet them near the middle at its pins. M6 over
+group 0 is therefore 75 to 90% used south of the middle and about 40% north of
+it (``runs/12_top_eco.rst``). Nets that find no track there are routed two to
+three times their span, up to 0.75 ns of slew at their load, and no repeater
+can stand over group 0 to split them. ``repair_design`` on the extracted top
+buffered 2,119 nets and left 8,045 router violations, so the ECO routes such
+nets again instead of buffering them.
 
 Each round of the ECO repairs setup (10 ps in hand) and hold (5 ps) where
 they miss, and routes again the nets that the repair changed, every net over
-305 ps of slew and the nets of any router violation. The repair of the first
-round changes about 1,050 nets, and the slew rounds then take 22, 10, 1 and
-1 nets. The routed top then has setup +9.6 ps at SS, hold +7.6 ps at FF and 0
-router violations in the flow's extraction, and the port registers lie
-within 8.2 ps of their mean at SS (``runs/09_full_pass.rst``).
+305 ps of slew and the nets of any router violation. Five rounds leave the
+flow at -15.0 ps and 8 nets over the slew limit. Detour rounds follow: the
+nets over the limit and the detoured nets of failing paths are routed again
+with the M6 and M7 margin lifted, which gives them the direct path, and the
+neighbours that detailed routing pushes over the limit go in the next round.
+Two such rounds leave 0 nets over the limit, setup -10.7 ps in the flow's
+extraction on input port registers, hold +7.6 ps at FF and 0 router
+violations. The sign-off command reads setup +0.8 ps and hold +6.2 ps on the
+same layout (``runs/12_top_eco.rst``).
+
+A pin order with the far lanes at both ends of the west edge clears group 0's
+west edge and channel A at global routing, but moves the overflow onto the
+west queue SRAM column, which the far nets then cross. It needs a west bar
+whose SRAMs stand out of those nets' path, and was not adopted.
