@@ -116,9 +116,9 @@ hold. The jitter of your clocks must fit within that uncertainty.
 ``clk`` enters at the north edge center. The top's tree reaches the groups'
 clock pins and the top's own registers, which it balances to the groups'
 insertion delay. The mean arrival at the
-port registers is 293.4 ps after the pin at the typical corner
-(``make clock-report``, ``runs/09_full_pass.rst``), and the block's Liberty
-view carries this insertion delay. ``ring_clk`` enters with the ring pins at
+port registers is 333.4 ps after the pin at the typical corner (the sign-off
+clocks check in the record "Top sign-off after the detour ECO"), and the
+block's Liberty view carries this insertion delay. ``ring_clk`` enters with the ring pins at
 the east end and clocks the ring node, the ring registers, the sensor
 control and the sensor.
 
@@ -147,9 +147,9 @@ typical corner only:
      - Each lane group
      - Run
    * - TT, 0.70 V, 25 C
-     - 769 mW (1.10 A)
+     - 770.3 mW (1.10 A)
      - 131.6 mW, of which 103.9 mW are its SRAMs
-     - ``runs/09_full_pass.rst``
+     - ``runs/13_top_signoff.rst``, ``runs/11_clean_signoff.rst``
    * - SS, 0.63 V, 100 C
      - not measured
      - not measured
@@ -257,15 +257,12 @@ own choice. None of them is characterized:
 top: no cell in the 4 um halo, no signal but the sensor's 18 nets on M1 to
 M6 over the sensor and its halo, the views against the figures above, and the
 slack at each sensor pin from the last sign-off run of that layout. On the
-layouts of the record "First full pass at both levels" the halo holds no
-cell, and the worst slacks over both modes at the slow and fast corner are
-21.6 ps of hold at ``trim[3]`` and 59.1 ps of hold at ``temperature[1]``
-(fast corner), with more than 1.6 ns of setup at every pin. The keep-out
-check failed there: 12 other nets ran on M4 and M5 through the top 1.1 um of
-the halo, where the corridor over the pin row was open on M4. The corridor
-is now closed on M4 above the pin row (``flow/sfu/keepout.tcl``), and a top
-routed with it has not yet been checked. These figures are preliminary, like
-the layouts.
+layout of the record "Top sign-off after the detour ECO" the halo holds no
+cell and no other net runs on M1 to M6 over the sensor and its halo, with the
+corridor over the pin row closed on M4 (``flow/sfu/keepout.tcl``). The worst
+slacks over both modes at the slow and fast corner are 19.7 ps of hold at
+``trim[3]`` and 65.2 ps of hold at ``temperature[0]`` (fast corner), with
+more than 1.7 ns of setup at every pin.
 
 Scan
 ----
@@ -278,7 +275,7 @@ shift mode both clocks run at 100 MHz. ``scan_en`` also opens every clock
 gate. The chains are stitched after placement, so their lengths and order
 come with the netlist. The droop capture is set asynchronously and is not on
 a chain. ``make scan-shift`` shifted through all 41 chains of the routed top
-with none failing (``runs/09_full_pass.rst``).
+with none failing (``runs/13_top_signoff.rst``).
 
 What you receive
 ----------------
@@ -359,13 +356,11 @@ Hand-off timing
 
 ``make handoff-timing`` times each level from its hand-off views alone, in
 every mode at the three corners, and compares every endpoint with the last
-sign-off run of the same layout. On the layouts of the record "First full
-pass at both levels" every endpoint agreed within 0.002 ps at the top
-(36,793 endpoints in each mode and corner) and within 0.007 ps in the
-partition (26,688). The top's worst setup slack, 17.6 ps at SS, and its worst
-hold slack, 8.0 ps at FF, came out as sign-off gave them. These figures are
-preliminary, because the top's power grid has since been redesigned and the
-top will be routed again.
+sign-off run of the same layout. On the layouts of the record "Top sign-off
+after the detour ECO" every endpoint agreed within 0.0014 ps at the top
+(36,793 endpoints in each mode and corner) and within 0.009 ps in the
+partition (26,688). The top's worst setup slack, 0.8 ps at SS, and its worst
+hold slack, 6.2 ps at FF, came out as sign-off gave them.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -393,27 +388,29 @@ own, from constraints without a driving cell, and the top's clock tree
 balances the partitions' clock pins by the insertion that the views give.
 
 ``make budget-report`` holds these budgets against flat timing of both
-levels, as :doc:`constraints` describes. On the current layouts every path
-through a group pin meets the flat check. Every input stays within its
-budget but ``in_data`` and ``rst_n`` of ``u_group1`` and ``scan_in`` of
-every group. The top takes up to 538 ps of the output paths at SS
-(``out_valid`` of ``u_group1``), and at FF it needs ``out_data`` of
-``u_group2`` held 25 ps longer than the 0 ps minimum provides. The budgets
-are therefore not yet derived from the top's paths. They must be set again
-from the report of the rebuilt layout, whose last table gives the range that
-the layout allows for each group of pins. These figures are preliminary.
+levels, as :doc:`constraints` describes. On the layouts of the record "Top
+sign-off after the detour ECO" every path through a group pin meets flat
+hold, and flat setup but the func-mode ``scan_out`` outputs, which miss by
+12.6 ps. The top takes more than its 400 ps on eight groups of pins, most of
+all on ``scan_out`` (579.5 ps at SS), ``out_valid`` (511.6 ps) and the
+``in_data`` pins of ``u_group1`` (500.5 ps), and at FF it needs ``out_data``
+of ``u_group0`` held 19.2 ps longer than the 0 ps minimum provides. The
+budgets are therefore not derived from the top's paths. Setting them again
+from the report's last table changes the partition's constraints, layout and
+sign-off, and each miss stands in ``signoff/pending`` until then.
 
 Not signed off
 --------------
 
 The lane-group partition is signed off by a whole sign-off run in both
-modes. On the layouts of the record "First full pass at both levels" the top
-passed every check of the sign-off command but its static IR drop (11.6%
-against 1.6%), the sensor's supply pins saw 1.45% against 1%, and timing
-across both levels, flat, met setup and hold. The top's power grid has since
-been rebuilt for its 769 mW with the bump array above, and the sensor
-corridor closed on M4. For the figures of that layout, see
-``runs/10_top_power_grid.rst``. The flat utilization (54.9% at placement
-against 62%), the die area and the partition's budgets also stand in
-``signoff/pending``. The open rows of :doc:`design_review` name what is
-left, and the README gives the sign-off status.
+modes. On the layout of the record "Top sign-off after the detour ECO" the top
+passes every check of the sign-off command but the die area goal, so its
+verdict is open. Its static IR drop is 1.37% on VDD and 1.36% on VSS against
+1.6%, and the sensor's supply pins see 0.21% and 0.28% against 1%. Flat
+timing across both levels misses setup by 12.6 ps on the func-mode
+``scan_out`` outputs, where the sign-off command's timer reads the output
+budgets' reference register more leniently. The flat utilization (54.9% at
+placement against 62%), the die area, the partition's budgets and that flat
+timing miss stand in ``signoff/pending``. The open rows of
+:doc:`design_review` name what is left, and the README gives the sign-off
+status.
