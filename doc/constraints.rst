@@ -41,7 +41,10 @@ At an input that is the pessimistic choice. At an output the external
 capture is taken as late as the reference's late arrival for setup, so every
 output gains the derated spread of that register's clock path: 51 ps for
 ``clk`` and 49 ps for ``ring_clk`` at the top's slow corner. Sign-off counts
-that gain, and the hand-off constraints below keep it.
+that gain, and the hand-off constraints below keep it. The timer of the flow
+and of flat timing takes the early arrival with reconvergence credit instead,
+so it reads every output of the top 18 to 50 ps worse than sign-off does (the
+record "Top closure by rerouting the detoured buses").
 
 Top-level budgets
 -----------------
