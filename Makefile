@@ -250,6 +250,16 @@ clean-stage:
 clean-level:
 	rm -rf $(BUILD_DIR)
 
+# Control survivors of the mutant check: the inverted withdrawn proved equal to the RTL under the
+# interface's clocks and resets, then seen to differ with a ring clock as fast as clk
+SURVIVORS_DIR ?= $(CURDIR)/build/checks/survivors
+.PHONY: check-survivors
+check-survivors:
+	mkdir -p $(SURVIVORS_DIR)
+	cd formal && TMPDIR=/tmp sby -f -d $(SURVIVORS_DIR)/withdrawn_proof command_crossing.sby proof
+	cd formal && TMPDIR=/tmp sby -f -d $(SURVIVORS_DIR)/withdrawn_fast_ring command_crossing.sby fast_ring_clock
+	@echo "survivors: PASS withdrawn proved, and its failing case found a counterexample"
+
 include $(TOOLS_DIR)/checks.mk
 include $(TOOLS_DIR)/flow_checks.mk
 include $(TOOLS_DIR)/flat_timing.mk
