@@ -108,6 +108,7 @@ step early-def-lane_group make early LEVEL=lane_group
     equivalence_step lane_group
     step flow-faults bash tests/faults/flow_faults.sh
     step mutant-proof make check-mutants
+    step survivor-proof make check-survivors
 ) &
 partition_checks=$!
 
