@@ -122,7 +122,7 @@ Gaps and mutants
      - survives
      - ``build/so-sfu``
    * - Next ``withdrawn`` inverted in the command crossing
-     - none possible, argued below
+     - none possible; proved equal to the RTL (``make check-survivors``)
      - survives
      - ``build/so-sfu``
 
@@ -130,8 +130,10 @@ Surviving mutants
 -----------------
 
 Neither survivor could be proved with the equivalence tool as the Booth digit
-was, because each holds only under the interface's limits on reset lengths,
-which a proof over all inputs does not assume.
+was, because each holds only under the interface's limits, which a proof over
+all inputs does not assume. The second was later proved with SymbiYosys under
+those limits, and the argument first written for it named the wrong limit
+(see below).
 
 ``u_reset.rst_transport_n`` stuck high. The transport register is then never
 held in reset, but it reloads on every edge from the sequencer, which the
@@ -146,14 +148,25 @@ lane's table-read stage or the result path. A reset shorter than two edges
 would show the mutant, and the interface allows none below 32.
 
 Next ``withdrawn`` inverted. ``withdrawn`` then sits at 1 while no command
-runs and toggles while one runs with its request standing. The acknowledge
-reads it one edge after ``command_done``, which comes an odd number of edges
-after the start: two for an ``ERROR`` clear and eight for a table write at the
-eight lanes of this build (no pass can delay a table write's slot). It then
-reads 0, as in the RTL. The two differ only if the request falls and rises
-again while one command runs. The request falls only by ``ring_rst_n``, which
-lasts at least 32 ns, and a command runs for at most eight ``clk`` cycles
-(5.7 ns), so the command has ended before a new request can arrive.
+runs and toggles while one runs with its request standing. The argument first
+written here put its safety on the length of ``ring_rst_n``. A proof showed
+otherwise. ``formal/command_crossing_miter.sv`` holds the RTL crossing and the
+mutant (``tests/mutants/command_crossing_withdrawn_inverted.sv``), each with
+its own sequencer, on a shared reset pipeline, from zeros as the mutant check
+starts, and compares every crossing output and ``command_done`` at every
+step. It assumes ``ring_clk`` edges at least five ``clk`` cycles apart (5.6 at
+the real clocks), both resets low from the start, ``rst_n`` for at least 32
+``clk`` edges and ``ring_rst_n`` for at least 8 ring edges, and a launch only
+two ring edges after a header that found the handshake free, at least three
+ring edges after the last. The PDR engine proves all seven assertions
+(unbounded) in about 20 s, and it still proves them with a one-cycle ring
+reset, so the ring reset's length is not what keeps the mutant hidden. The
+node's header check ahead of each launch is. With the ring clock as fast as
+``clk`` the same harness finds a difference at step 181: a ``clk`` reset ends
+after a table write was acknowledged but not yet seen on the ring side, the
+replayed command meets a new table write's request, and the mutant
+acknowledges it, so that write is lost. ``make check-survivors`` runs the
+proof and that failing case (2 minutes), and continuous integration runs it.
 
 Sign-off runs
 -------------
