@@ -131,21 +131,36 @@ Surviving mutants
 
 Neither survivor could be proved with the equivalence tool as the Booth digit
 was, because each holds only under the interface's limits, which a proof over
-all inputs does not assume. The second was later proved with SymbiYosys under
-those limits, and the argument first written for it named the wrong limit
-(see below).
+all inputs does not assume. Both were later proved with SymbiYosys, and each
+argument first written here named the wrong limit (see below).
 
 ``u_reset.rst_transport_n`` stuck high. The transport register is then never
-held in reset, but it reloads on every edge from the sequencer, which the
-reset clears one edge after the pin. It therefore differs from the reset
-design for one edge only, when it passes on the slot that the sequencer
-issued at the reset's first edge. That slot cannot write the far queue bank,
-because ``op_valid`` is already dropped by ``rst_n`` at that edge. It can load
-the far issue register's data, which the next valid slot loads again, and it
-can enter the far groups' input register at the second edge, where the
-group's own copy of the reset clears it at the third, before it reaches a
-lane's table-read stage or the result path. A reset shorter than two edges
-would show the mutant, and the interface allows none below 32.
+held in reset, so from the reset's second edge to its third it passes on the
+slot and the loads that the sequencer held before the reset, where the reset
+design holds zeros. No far bank write can be among them, because
+``port_valid`` is dropped by ``rst_n``. The argument first written here said
+that a reset shorter than two edges would show the mutant. A proof showed
+otherwise. ``formal/transport_reset_miter.sv`` holds the shared port register
+and sequencer, and the RTL and the mutant
+(``tests/mutants/reset_pipeline_transport_stuck.sv``) each with its own
+transport, far queue bank and fan-out, from zeros. The far bank's read port
+returns a free word that both copies share, which holds because the proof
+also asserts that both copies write alike. It compares what the far groups
+take at every edge where a lane uses it, which is where the group's own reset
+copy and ``rst_group_n`` are both high: ``in_valid`` and ``in_table_write``,
+then the function and mask of a valid slot, each unmasked lane's operand, and
+the table word of a table write. The group's other input registers and the
+lanes' first stages are not reset, but each loads at the edge that sets the
+valid bit that uses it. Operations, commands and data are free at every step.
+The PDR engine proves all assertions (unbounded) in 8 to 20 s with a 32-cycle
+``rst_n`` and again with a one-cycle ``rst_n``, so the reset's length is not
+what hides the mutant. The group's own copy of the reset is: it clears the
+stray slot at the reset's third edge, before a lane takes it. Without that
+copy the same harness finds a difference at step 37, where ``rst_n`` falls
+again while an operation that entered after the first reset is in the
+sequencer, and the mutant hands its slot to the far groups. A run that crosses
+the read words of one slice between the copies also fails, which shows that
+the far bank's data is compared.
 
 Next ``withdrawn`` inverted. ``withdrawn`` then sits at 1 while no command
 runs and toggles while one runs with its request standing. The argument first
@@ -165,8 +180,11 @@ node's header check ahead of each launch is. With the ring clock as fast as
 ``clk`` the same harness finds a difference at step 181: a ``clk`` reset ends
 after a table write was acknowledged but not yet seen on the ring side, the
 replayed command meets a new table write's request, and the mutant
-acknowledges it, so that write is lost. ``make check-survivors`` runs the
-proof and that failing case (2 minutes), and continuous integration runs it.
+acknowledges it, so that write is lost.
+
+``make check-survivors`` runs the proofs of both survivors, the one-cycle reset
+proof and the three failing cases in 111 s, and continuous integration runs
+it.
 
 Sign-off runs
 -------------
