@@ -118,7 +118,8 @@ Gaps and mutants
      - caught by ``crossings``
      - ``build/so-sfu``
    * - ``u_reset.rst_transport_n`` stuck high
-     - none possible, argued below
+     - none possible; proved unseen at the far groups' inputs
+       (``make check-survivors``)
      - survives
      - ``build/so-sfu``
    * - Next ``withdrawn`` inverted in the command crossing
