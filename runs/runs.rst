@@ -296,3 +296,21 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - 1,538 tracks, 3 edges short
      - 0
      - 7,168
+   * - ``14_clean_signoff`` (make signoff, clean checkout)
+     - lane_group
+     - sign-off, whole
+     - +21.8
+     - 0
+     - +9.6
+     - -
+     - 0
+     - 5,218
+   * - ``14_clean_signoff`` (make signoff, clean checkout)
+     - sfu
+     - sign-off, whole
+     - +0.8
+     - 0
+     - +6.2
+     - 1,538 tracks, 3 edges short
+     - 0
+     - 7,168
