@@ -100,11 +100,13 @@ proc eco_violation_nets {block report} {
   return $nets
 }
 
-# Destroy the nets' wires and route them again; the nets of any violation left get one more pass. Options
-# (such as -allow_congestion) go to the global router's first pass.
+# Destroy the nets' wires and route them again; the nets of any violation left get up to three more passes,
+# and violations left after those stop the ECO, since a short leaves no parasitics to judge. Options (such
+# as -allow_congestion) go to the global router's first pass.
 proc eco_route {block nets args} {
   set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  for {set pass 0} {$pass < 2} {incr pass} {
+  set passes 4
+  for {set pass 0} {$pass < $passes} {incr pass} {
     dict for {name net} $nets {
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -115,6 +117,7 @@ proc eco_route {block nets args} {
     set violations [detailed_route_num_drvs]
     puts "eco: $violations router violations"
     if {$violations == 0} break
+    if {$pass == $passes - 1} { error "eco: $violations router violations left after $passes passes" }
     set nets [eco_violation_nets $block $report]
     puts "eco: [dict size $nets] nets with violations to route again"
     global_route -start_incremental
@@ -168,12 +171,21 @@ proc eco_snapshot {block} {
   return $state
 }
 
+remove_fillers
+
+# Route the nets of any violation that detailed routing left again, because extraction keeps no parasitics
+# of a layout with shorts
+set nets [eco_violation_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt]
+if {[dict size $nets] > 0} {
+  puts "eco: [dict size $nets] nets of the route's violations to route again"
+  global_route -start_incremental
+  eco_route $block $nets
+}
+
 eco_extract $spef
 eco_report "before"
 report_checks -path_delay max -group_path_count 5 -format end -scenes slow
 report_checks -path_delay min -group_path_count 5 -format end -scenes fast
-
-remove_fillers
 
 # Each round repairs the timing where it misses, and routes again the nets that the repair changed and those
 # whose slew breaks the limit at a load. The latter are long wires into the far groups that detailed routing

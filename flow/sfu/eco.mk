@@ -1,8 +1,10 @@
 # sfu post-route ECO (flow/scripts/eco.tcl)
 
-# Setup and hold are repaired against the routed layout's own extraction. The flow-results check read the
-# routed top about 20 ps better than the flow's final report, so setup keeps 10 ps in hand.
-export ECO_SETUP_MARGIN = 10
+# Setup and hold are repaired against the routed layout's own extraction. Setup keeps 5 ps in hand, because
+# the sign-off command's timing read one far return path 0.3 ps short where the flow's read it 0.6 ps short.
+# With the west bar of runs/15_west_bar.rst one round leaves setup met: a second round with 10 ps in hand
+# rerouted a net of a trial layout on a detour (-66.6 ps) and left router violations.
+export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 
 # Nets over this slew are routed again. It is the 320 ps of the Liberty views less 15 ps, because the sign-off
@@ -10,7 +12,7 @@ export ECO_HOLD_MARGIN = 5
 export ECO_MAX_SLEW = 305
 
 # Rounds after the first, each repairing timing where it misses and routing the changed nets again
-export ECO_ROUNDS = 4
+export ECO_ROUNDS = 0
 
 # Rounds that route the nets still over the slew limit again with the M6 and M7 capacity margin lifted
 export ECO_DETOUR_ROUNDS = 4

@@ -66,14 +66,14 @@ place $sensor $sensor_x $sensor_y R0
 odb::dbBlockage_create $block [expr {round(($sensor_x - $halo) * $dbu)}] [expr {round(($sensor_y - $halo) * $dbu)}] \
   [expr {round(($sensor_x + $sensor_width + $halo) * $dbu)}] [expr {round(($sensor_y + $sensor_height + $halo) * $dbu)}]
 
-# Queue SRAMs: fields and near groups in two columns in the west bar, far groups in two columns beside the sensor
+# Queue SRAMs: the fields and the near groups' slices in three columns in the west bar, the far groups' slices
+# in two columns beside the sensor
 set queue_west {}
 set queue_hub {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
   if {[string match *u_far* [$inst getName]]} { lappend queue_hub $inst } else { lappend queue_west $inst }
 }
-set queue_west [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queue_west]
 set queue_hub [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queue_hub]
 if {[llength $queue_west] != 9 || [llength $queue_hub] != 8} {
   error "macros: expected 9 queue SRAMs in the west bar and 8 in the hub, found [llength $queue_west] and [llength $queue_hub]"
@@ -91,12 +91,27 @@ proc column {insts x orient middle height} {
     set y [expr {$y + $pitch}]
   }
 }
-# Set the west columns 1.3 um west of the bar's middle. The port registers stand packed at their pins
-# (port_registers.tcl), and the logic between them and group 0 crowds the strip east of the columns, where
-# global routing overflowed with the columns 1.3 um east of the middle.
-set west_column [snap [expr {$core_left + $west_bar / 2 - $sram_width - 1.296}] $grid]
-column [lrange $queue_west 0 4] $west_column R0 $die_middle_y $sram_height
-column [lrange $queue_west 5 8] [expr {$west_column + $sram_width}] MY $die_middle_y $sram_height
+
+# Stand the west bar's SRAMs in three columns of three (85 um), as high as the near lanes' band of the west
+# edge, so that the far lanes' nets at both ends of the edge (pins.tcl) pass north and south of them on
+# every horizontal layer. Columns of five and four (141 um) left those nets only M6 over the SRAMs. Each row
+# holds the slices of the lanes whose pins face it. The first column faces the port registers, whose strip
+# (port_registers.tcl) needs rows to 10 um, the second stands back to back with it, and the third faces the
+# second across a 4 um channel, which leaves the strip beside group 0 to logic.
+proc west_slice {block name} { instance $block "u_queue.u_near.gen_slice\\\[$name\\\].u_sram.u_macro" }
+set fields [instance $block u_queue.u_fields.u_macro]
+set west_rows [list \
+  [list [west_slice $block 5] [west_slice $block 6] [west_slice $block 7]] \
+  [list [west_slice $block 3] $fields [west_slice $block 4]] \
+  [list [west_slice $block 0] [west_slice $block 1] [west_slice $block 2]]]
+set west_column [snap [expr {$core_left + 10.8}] $grid]
+set west_x [list $west_column [expr {$west_column + $sram_width}] [expr {$west_column + 2 * $sram_width + 4.0}]]
+foreach x $west_x orient {R0 MY R0} index {0 1 2} {
+  set insts {}
+  foreach row $west_rows { lappend insts [lindex $row $index] }
+  column $insts $x $orient $die_middle_y $sram_height
+}
+if {[lindex $west_x 2] + $sram_width > $group_x(0) - 4.0} { error "macros: the third column leaves under 4 um before group 0" }
 set hub_column [snap [expr {$sensor_x + $sensor_width + $halo + 4.8}] $grid]
 column [lrange $queue_hub 0 3] $hub_column R0 $die_middle_y $sram_height
 column [lrange $queue_hub 4 7] [expr {$hub_column + $sram_width}] MY $die_middle_y $sram_height

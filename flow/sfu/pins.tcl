@@ -9,7 +9,11 @@ set middle_y [expr {$die_top / 2}]
 
 proc has_port {block name} { expr {[$block findBTerm $name] ne "NULL"} }
 
-# Order the west edge by vector lane, each operand bit beside its result bit, lane 0 at the north
+# Order the west edge by vector lane, each operand bit beside its result bit. The far lanes (16 to 31) take
+# both ends of the edge and the near lanes and the controls the middle, beside the west bar's queue SRAMs
+# and group 0's pins, so that the far lanes' 1,056 nets cross group 0 in its outer thirds. With the near
+# lanes in the north half and the far lanes in the south half, M6 over group 0 ran at 75 to 90% of its
+# tracks in the south half and at 40% in the north half.
 proc lane_pins {lane} {
   set pins [list "op_mask\[$lane\]" "res_mask\[$lane\]"]
   for {set bit 0} {$bit < 32} {incr bit} {
@@ -21,9 +25,12 @@ proc lane_pins {lane} {
 set controls {op_valid res_valid credit_return op_func[1] op_func[0]}
 for {set bit 7} {$bit >= 0} {incr bit -1} { lappend controls "op_tag\[$bit\]" "res_tag\[$bit\]" }
 set west {}
-for {set lane 0} {$lane < 16} {incr lane} { lappend west {*}[lane_pins $lane] }
+# North to south: lanes 16 to 23, 0 to 7, the controls, lanes 8 to 15 and 24 to 31
+for {set lane 16} {$lane < 24} {incr lane} { lappend west {*}[lane_pins $lane] }
+for {set lane 0} {$lane < 8} {incr lane} { lappend west {*}[lane_pins $lane] }
 lappend west {*}$controls
-for {set lane 16} {$lane < 32} {incr lane} { lappend west {*}[lane_pins $lane] }
+for {set lane 8} {$lane < 16} {incr lane} { lappend west {*}[lane_pins $lane] }
+for {set lane 24} {$lane < 32} {incr lane} { lappend west {*}[lane_pins $lane] }
 foreach pin $west {
   if {![has_port $block $pin]} { error "pins: no port $pin" }
 }
