@@ -226,6 +226,115 @@ for {set round 0} {$round < $::env(ECO_DETOUR_ROUNDS)} {incr round} {
   eco_report "detour round $round"
 }
 
+# Nets other than the sensor's with wire on M1 to M6 over the sensor or its halo. Only the corridor over the
+# pin row is open there, for the sensor's own nets, and a blockage would bind those too.
+proc eco_keepout_nets {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set sensor [$block findInst u_sensor]
+  set box [$sensor getBBox]
+  set halo [expr {round(4.0 * $dbu)}]
+  set left [expr {[$box xMin] - $halo}]
+  set bottom [expr {[$box yMin] - $halo}]
+  set right [expr {[$box xMax] + $halo}]
+  set top [expr {[$box yMax] + $halo}]
+  set own {}
+  foreach iterm [$sensor getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set own [$net getName] 1 }
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $own [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set extent [$wire getBBox]
+    if {[$extent xMax] <= $left || [$extent xMin] >= $right || [$extent yMax] <= $bottom || [$extent yMin] >= $top} continue
+
+    # Walk the wire's segments, layer by layer
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    set layer ""
+    while {[set opcode [$decoder next]] != 12} {
+      if {$opcode in {0 1 2 3}} {
+        set layer [[$decoder getLayer] getName]
+        set previous {}
+      }
+      if {$opcode ni {4 5}} continue
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $previous] && [regexp {^M[1-6]$} $layer]} {
+        lassign $previous x0 y0
+        lassign $point x1 y1
+        if {max($x0, $x1) > $left && min($x0, $x1) < $right && max($y0, $y1) > $bottom && min($y0, $y1) < $top} {
+          dict set nets [$net getName] $net
+          break
+        }
+      }
+      set previous $point
+    }
+  }
+  return [list $nets [lmap value [list $left $bottom $right $top] { expr {$value / double($dbu)} }]]
+}
+
+# M5 over the sensor and its halo outside the sensor's own M5 wires, 0.1 um clear of them, as blockages
+proc eco_sensor_blockages {block keepout} {
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[[ord::get_db] getTech] findLayer M5]
+  lassign [lmap value $keepout { expr {round($value * $dbu)} }] left bottom right top
+  set clearance [expr {round(0.1 * $dbu)}]
+  set slots {}
+  foreach iterm [[$block findInst u_sensor] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set previous {}
+    set on_m5 0
+    while {[set opcode [$decoder next]] != 12} {
+      if {$opcode in {0 1 2 3}} {
+        set on_m5 [expr {[[$decoder getLayer] getName] eq "M5"}]
+        set previous {}
+      }
+      if {$opcode ni {4 5}} continue
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$on_m5 && [llength $previous]} {
+        lappend slots [list [expr {min([lindex $previous 0], [lindex $point 0]) - $clearance}] \
+          [expr {max([lindex $previous 0], [lindex $point 0]) + $clearance}]]
+      }
+      set previous $point
+    }
+  }
+  set blockages {}
+  set x $left
+  foreach slot [lsort -integer -index 0 $slots] {
+    lassign $slot slot_left slot_right
+    if {$slot_left > $x} { lappend blockages [odb::dbObstruction_create $block $layer $x $bottom [expr {min($slot_left, $right)}] $top] }
+    set x [expr {max($x, $slot_right)}]
+    if {$x >= $right} break
+  }
+  if {$x < $right} { lappend blockages [odb::dbObstruction_create $block $layer $x $bottom $right $top] }
+  return $blockages
+}
+
+# Route the nets that crossed the sensor's corridor again, with the corridor's free M5 tracks blocked for the
+# round and M1 to M6 there closed to global routing. The router took such nets from M7 down into the
+# corridor to change tracks, and back up.
+lassign [eco_keepout_nets $block] nets keepout
+puts "eco: [dict size $nets] other nets over the sensor or its halo"
+if {[dict size $nets] > 0} {
+  set blockages [eco_sensor_blockages $block $keepout]
+  global_route -start_incremental
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    set_global_routing_region_adjustment $keepout -layer $layer -adjustment 1.0
+  }
+  eco_route $block $nets
+  foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+  lassign [eco_keepout_nets $block] nets keepout
+  if {[dict size $nets] > 0} { error "eco: [dict size $nets] other nets still over the sensor: [dict keys $nets]" }
+  eco_extract $spef
+  eco_report "sensor round"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
