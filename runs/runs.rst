@@ -314,3 +314,39 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - 1,538 tracks, 3 edges short
      - 0
      - 7,168
+   * - ``15_west_bar`` (far lanes at both ends, 4 um pin channel)
+     - sfu
+     - detailed route
+     - -75.6 at global route
+     - -1.24 at global route
+     - -
+     - 183 tracks
+     - 61 left
+     - -
+   * - ``15_west_bar`` (adopted: third column facing the second)
+     - sfu
+     - post-route ECO
+     - +4.3 (-36.0 before the ECO)
+     - 0 (-0.15 before)
+     - +9.9
+     - 301 tracks
+     - 0
+     - -
+   * - ``16_clean_signoff`` (make signoff, clean checkout of ``9791d0e``)
+     - sfu
+     - sign-off, whole
+     - +5.0
+     - 0
+     - +8.0
+     - 301 tracks
+     - 0
+     - 6,931
+   * - ``17_top_signoff`` (sensor corridor kept clear by the ECO)
+     - sfu
+     - sign-off, whole
+     - +5.0
+     - 0
+     - +8.0
+     - 301 tracks
+     - 0
+     - 6,931

@@ -23,18 +23,18 @@ sfu,bench_passes_per_vector,1
 sfu,bench_stream_end_ns,3773.7
 sfu,bench_stream_start_ns,3336.6
 sfu,bench_vectors_per_cycle,1
-sfu,cell_area_um2,7167.62
+sfu,cell_area_um2,6931.35
 sfu,core_area_um2,110471
 sfu,die_area_um2,110471
 sfu,excepted_endpoints,430
 sfu,exceptions,12
-sfu,hold_slack_ns,0.006177
+sfu,hold_slack_ns,0.008035
 sfu,issue_efficiency,1
 sfu,latency_excess_cycles,15
 sfu,max_delays_ns,0.709
 sfu,period_ns,0.709
-sfu,power_mw,770.325
-sfu,setup_slack_ns,0.000809
+sfu,power_mw,764.907
+sfu,setup_slack_ns,0.004997
 sfu,synth_cells,21412
 sfu,timed_endpoints,36800
-sfu,wire_length_um,1.181e+06
+sfu,wire_length_um,1.11012e+06
