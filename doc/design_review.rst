@@ -94,7 +94,7 @@ names the testbench run that covers the row.
      - Queue split between the west bar and the hub, every group facing west,
        so the buses taper to about 1,600, 1,050 and 530 wires.
      - placed top global route report (M6 use over each group)
-     - closed: the routed top has 0 router violations, with M6 use of 62%, 46%, 25% and 4% over groups 0 to 3 at global route (``runs/09_full_pass.rst``). The far lanes' nets all cross in the south half of group 0, whose M6 is 75 to 90% used against about 40% in the north half; the post-route ECO routes the nets that this detours again and the top meets setup and slew at sign-off (``runs/12_top_eco.rst``)
+     - closed: the routed top has 0 router violations, with M6 use of 62%, 46%, 25% and 4% over groups 0 to 3 at global route (``runs/09_full_pass.rst``). The far lanes' nets first all crossed the south half of group 0 (75 to 90% of its M6 against about 40% in the north half), and the routed top missed by 92.8 ps before its ECO (``runs/12_top_eco.rst``). With the far lanes at both ends of the west edge and the west SRAMs in columns three high, global routing overflows by 301 tracks instead of 1,538 and the routed top misses by 36.0 ps before its ECO (``runs/15_west_bar.rst``)
    * - R9
      - The SRAMs alone draw 194 mW on 0.133 mm\ :sup:`2`. At that density,
        one feed point a bump on a 50 um pitch gives about 3% of drop. The

@@ -160,7 +160,7 @@ so the operand and result buses taper towards the east end.
      - 0 to 44.064
      - 44.064
      - Port registers, sequencer, near half of the operand queue with 9
-       queue SRAMs in two columns, return stages of groups 0 and 1
+       queue SRAMs in three columns of three, return stages of groups 0 and 1
    * - ``u_group0``
      - 44.064 to 169.344
      - 125.280
@@ -196,9 +196,19 @@ so the operand and result buses taper towards the east end.
      - 5.346
      - Ring port buffers and flit registers
 
-The west bar is set first. Its nine queue SRAMs stand in two columns (16.72
-um, five and four macros high), with about 2,440 um2 of port, sequencer,
-queue and return registers and their logic beside them. The port input
+The west bar is set first. Its nine queue SRAMs stand in three columns of
+three (x = 10.8 to 39.88 um, y = 46.5 to 131.2 um), with about 2,440 um2 of
+port, sequencer, queue and return registers and their logic around them. The
+first column faces the port registers, the second stands back to back with
+it, and the third faces the second across a 4 um pin channel, with its back
+4.2 um from group 0, so that the strip beside group 0's pins holds logic
+and no SRAM pins. Each row holds the slices of the lanes whose pins
+face it (lanes 0 to 5 on top, 6 to 9 and the fields in the middle, 10 to 15
+below). The columns are only as high as the near lanes' band of the west
+edge, so that the far lanes' nets at both ends of the edge pass north and
+south of them on every horizontal layer. Columns of five and four macros
+(141 um) had stood across those nets' path, which then had only M6 over the
+SRAMs (``runs/15_west_bar.rst``). The port input
 registers also need hold buffers, because the operand inputs have a minimum
 delay of 0 and the reference register of the port budgets is clocked up to
 60 ps before them at the fast corner with derates. Hold repair after the
@@ -823,33 +833,29 @@ The top is repaired once more after detailed routing, against its own
 extracted parasitics (``flow/scripts/eco.tcl``, settings in
 ``flow/sfu/eco.mk``). The repair after global routing is skipped at the top,
 because it had not finished one pass in 15 minutes, so the routed top first
-misses setup on the long wires from the west bar across group 0 (-92.8 ps
-into ``u_group1``) and hold by a few ps at the fast corner.
+misses setup on the longest return paths from the hub to the west edge
+(-36.0 ps in the flow's extraction, on ``u_port_out.res_data[715]``), 5% of
+the period.
 
-About 1,820 nets cross group 0, all on M6, and they are not spread evenly.
-Lanes 16 to 31 of the west edge, whose 1,024 operand and result nets go to and
-from the far half of the queue in the hub, stand in the south half of the
-edge, and group 1's buses meet them near the middle at its pins. M6 over
-group 0 is therefore 75 to 90% used south of the middle and about 40% north of
-it (``runs/12_top_eco.rst``). Nets that find no track there are routed two to
-three times their span, up to 0.75 ns of slew at their load, and no repeater
-can stand over group 0 to split them. ``repair_design`` on the extracted top
-buffered 2,119 nets and left 8,045 router violations, so the ECO routes such
-nets again instead of buffering them.
+About 1,820 nets cross group 0, all on M6. The pin order puts the far lanes'
+nets in the outer thirds of group 0 and the west bar's SRAM columns leave
+them a path on every horizontal layer, so M6 over group 0 is used about
+evenly, 138 to 237 wires in each 20 um band (``runs/15_west_bar.rst``). With
+the near lanes in the north half of the edge and SRAM columns 141 um high,
+the south half ran at 75 to 90% and the north half at 40%, and the routed top
+missed by 92.8 ps before this repair (``runs/12_top_eco.rst``).
 
-Each round of the ECO repairs setup (10 ps in hand) and hold (5 ps) where
-they miss, and routes again the nets that the repair changed, every net over
-305 ps of slew and the nets of any router violation. Five rounds leave the
-flow at -15.0 ps and 8 nets over the slew limit. Detour rounds follow: the
-nets over the limit and the detoured nets of failing paths are routed again
-with the M6 and M7 margin lifted, which gives them the direct path, and the
-neighbours that detailed routing pushes over the limit go in the next round.
-Two such rounds leave 0 nets over the limit, setup -10.7 ps in the flow's
-extraction on input port registers, hold +7.6 ps at FF and 0 router
-violations. The sign-off command reads setup +0.8 ps and hold +6.2 ps on the
-same layout (``runs/12_top_eco.rst``).
-
-A pin order with the far lanes at both ends of the west edge clears group 0's
-west edge and channel A at global routing, but moves the overflow onto the
-west queue SRAM column, which the far nets then cross. It needs a west bar
-whose SRAMs stand out of those nets' path, and was not adopted.
+The ECO first routes again the nets of any violation that detailed routing
+left, because extraction keeps no parasitics of a layout with shorts. One
+round then repairs setup (5 ps in hand) and hold (5 ps) where they miss and
+routes again the nets that the repair changed, every net over 305 ps of slew
+and the nets of any router violation. Detour rounds follow when a net is
+still over the slew limit or a failing path has a net routed 1.5 times its
+span or more: those nets are routed again with the M6 and M7 margin lifted,
+which gives them the direct path. A router violation that four passes do
+not clear stops the ECO. On the layout of ``runs/15_west_bar.rst`` one round
+leaves the flow at +4.3 ps and 0 nets over the slew limit, and no detour
+round runs. A last round routes again any net other than the sensor's that
+detailed routing took onto M1 to M6 over the sensor or its halo, with the
+free M5 tracks of the corridor over the pin row blocked for that round
+(three nets, ``runs/17_top_signoff.rst``).

@@ -547,8 +547,8 @@ and the track budgets are in :doc:`floorplan`.
    * - Region, west to east
      - Holds
    * - West bar
-     - Port registers, sequencer, droop capture, 9 queue SRAMs in two columns,
-       return stages of groups 0 and 1
+     - Port registers, sequencer, droop capture, 9 queue SRAMs in three
+       columns of three, return stages of groups 0 and 1
    * - ``u_group0``
      - Lane group, data pins on its west edge
    * - Channel A
@@ -580,7 +580,11 @@ tracks there. The routed top uses 61% of them over ``u_group0``.
 
 The west edge carries 2,133 signal pins (1,067 in, 1,065 out and
 ``credit_return``) on M4 and M6, about 0.09 um of edge a pin, ordered by lane
-so that an operand bit and its result bit sit together. The ring pins are on
+so that an operand bit and its result bit sit together. From north to south
+the edge holds lanes 16 to 23, lanes 0 to 7, the controls, lanes 8 to 15 and
+lanes 24 to 31: the far groups' lanes take both ends, so that their nets
+cross group 0 in its outer thirds and group 1's buses in its middle third
+(:doc:`floorplan`). The ring pins are on
 the north edge near the east end, ``clk`` on the north edge above the hub,
 ``rst_n`` on the north edge above the west bar, and the scan ports on the
 south edge near their chains.
