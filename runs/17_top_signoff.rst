@@ -91,4 +91,7 @@ Not run
 The partition was not signed off again, since its layout is that of
 ``11_clean_signoff.rst``. The whole ``make signoff`` from a clean checkout
 was last run on ``9791d0e`` (``16_clean_signoff.rst``), before this ECO
-round.
+round, and was not run on ``4b31b61``. The continuous integration run on a
+clean clone of ``4b31b61`` (35 steps passed, 2,061 s) built the top again,
+and its final netlist and DEF equal those signed off here, so the figures
+above are those of the layout that a clean checkout builds.
