@@ -1,5 +1,5 @@
 Whole sign-off from a clean checkout, with the new west bar
-==========================================================
+===========================================================
 
 ``make signoff SIGNOFF_RUN_ARGS=--record THREADS=8`` ran on a fresh clone of
 commit ``9791d0e`` with an empty home folder, from 10:41 to 12:40 UTC
