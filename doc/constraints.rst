@@ -113,21 +113,67 @@ return registers stand in the adjacent channel, hub or bar. That half is
 short at the top, but the group's output registers must sit near the west
 edge, while the lanes fill the whole width.
 
-The budgets give the top 400 ps on each side and the group the remaining
-288 ps:
+The first budgets gave the top 400 ps on each side and the group the
+remaining 288 ps. Measured on the routed top (below), the top takes more than
+400 ps on six groups of pins and needs some outputs held after the clock, so
+those pins now have budgets of their own. Each is the top's largest share at
+the slow corner over the four instances, from the record "Top sign-off with
+the sensor corridor kept clear" (``make budget-report`` on that layout),
+with about 20 ps of margin for setup and 12 ps or more for hold, rounded to
+5 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Delay (ps)
+     - Delay, max / min (ps)
+     - Top's share, max / min (ps)
+     - Margin, setup / hold (ps)
      - Left to the group (ps)
-   * - Inputs (``in_*``, ``rst_n``, ``scan_in``)
-     - input 400, minimum 20
-     - 288 from the pin to the register's setup
-   * - Outputs (``out_*``, ``scan_out``)
-     - output 400, minimum 0
-     - 288 from the clock to the pin
+   * - ``in_data``
+     - 500 / 20
+     - 480.5 (``u_group1``) / 52.6
+     - 19.5 / 32.6
+     - 188 from the pin to the register's setup
+   * - ``in_mask``
+     - 445 / 20
+     - 425.8 (``u_group1``) / 142.5
+     - 19.2 / 122.5
+     - 243
+   * - ``scan_in``
+     - 495 / 15
+     - 476.8 (``u_group0``) / 28.4 (FF)
+     - 18.2 / 13.4
+     - 193
+   * - other inputs (``in_func``, ``in_valid``, ``in_table_write``, ``rst_n``)
+     - 400 / 20
+     - 372.8 (``in_func``, ``u_group1``) / 131.5
+     - 27.2 / 111.5
+     - 288
+   * - ``out_data``
+     - 520 / -60
+     - 501.5 (``u_group1``) / -47.7 (``u_group0``)
+     - 18.5 / 12.3
+     - 168 from the clock to the pin; held 60 after the clock
+   * - ``out_valid``
+     - 545 / -40
+     - 526.3 (``u_group0``) / -25.3 (``u_group0``)
+     - 18.7 / 14.7
+     - 143; held 40
+   * - ``scan_out``
+     - 550 / -20
+     - 532.6 (``u_group0``) / -7.9 (``u_group2``, FF)
+     - 17.4 / 12.1
+     - 138; held 20
+
+A negative minimum output delay asks the group to hold its output that long
+after its clock, where the top's capturing register is clocked later than the
+group's mean. The ``scan_in`` minimum is 15 ps, below the 20 ps of the other
+inputs, because the top's shortest scan path reaches a group 28.4 ps after
+the clock at the fast corner; the group's hold repair covers its own half of
+those paths against 15 ps. The shift mode
+keeps the same absolute budgets. The sign-off configuration of the group
+(``signoff/lane_group.toml``) lists each of these budgets as a port entry.
 
 The input minimum of 20 ps is the fastest clock-to-output of a top register at
 the fast corner, with no wire. The ports are driven by ``BUFx2_ASAP7_75t_R``
@@ -149,115 +195,23 @@ uncertainty, the top lets the output change. A negative figure means that
 the top needs the output held longer than the 0 ps minimum provides. The report (``build/budgets/budgets.rpt``) gives a table for
 each group of pins, with a row for each instance.
 
-On the layouts of the record "First full pass at both levels" every path
-through a group pin meets the flat check, but the top takes more than its
-share on several pins. The worst instance of each group of pins, in
-functional mode:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Budget, max / min (ps)
-     - Top's share at SS, max (ps)
-     - Top's share, min over SS and FF (ps)
-     - Flat slack, setup at SS / hold (ps)
-   * - ``in_data``
-     - 400 / 20
-     - 448.9 (``u_group1``)
-     - 56.4
-     - 68.5 / 55.8
-   * - ``in_func``, ``in_mask``
-     - 400 / 20
-     - 385.4
-     - 88.1
-     - 55.5 / 90.5
-   * - ``in_valid``, ``in_table_write``
-     - 400 / 20
-     - 341.6
-     - 128.7
-     - 99.5 / 129.9
-   * - ``rst_n``
-     - 400 / 20
-     - 400.8 (``u_group1``)
-     - 62.1
-     - 118.9 / 66.3
-   * - ``scan_in``
-     - 400 / 20
-     - 428.4 (``u_group1``)
-     - 22.8
-     - 99.3 / 32.2
-   * - ``out_data``
-     - 400 / 0
-     - 488.3 (``u_group1``)
-     - -24.8 (``u_group2``, FF)
-     - 45.5 / 30.0
-   * - ``out_valid``
-     - 400 / 0
-     - 538.3 (``u_group1``)
-     - -3.2 (``u_group2``, FF)
-     - 12.0 / 45.3
-   * - ``scan_out``
-     - 400 / 0
-     - 533.9 (``u_group2``)
-     - -14.6 (``u_group2``, FF)
-     - 9.1 / 38.1
-
 The report ends with the budgets that the layout allows for each group of
-pins, over every instance, mode and corner. A maximum must be at least the
-top's largest share and at most what the group's own half leaves, which is
-the share plus the flat slack of the same pin. A minimum must be at most the
-top's smallest share and at least what the group's own hold needs:
+pins, over every instance, mode and corner: a maximum must be at least the
+top's largest share and at most what the group's own half leaves (the share
+plus the flat slack of the same pin), and a minimum at most the top's
+smallest share and at least what the group's own hold needs. A budget that
+the top's share exceeds is a miss, listed in ``signoff/pending`` under
+``budget_`` and the pin group's name, and a listed miss that the report no
+longer finds fails the check.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Maximum allowed (ps)
-     - Minimum allowed (ps)
-   * - ``in_data``
-     - 448.9 to 451.9
-     - 7.3 to 56.4
-   * - ``in_func``
-     - 378.8 to 500.6
-     - 5.9 to 102.8
-   * - ``in_mask``
-     - 385.4 to 427.2
-     - 7.7 to 88.1
-   * - ``in_valid``, ``in_table_write``
-     - 341.6 to 437.5
-     - 3.9 to 128.7
-   * - ``rst_n``
-     - 400.8 to 518.2
-     - -2.5 to 62.1
-   * - ``scan_in``
-     - 428.4 to 499.9
-     - none
-   * - ``out_data``
-     - 488.3 to 505.5
-     - -46.7 to -24.8
-   * - ``out_valid``
-     - 538.3 to 546.3
-     - -47.8 to -3.2
-   * - ``scan_out``
-     - none
-     - -42.1 to -14.6
-
-No single minimum fits every ``scan_in`` pin, because the group's hold at
-``scan_in[7]`` of ``u_group3`` needs 27.3 ps while the top gives
-``scan_in[0]`` of ``u_group1`` only 22.8 ps. Each pin meets its flat hold
-check with 32 ps or more.
-
-The top's output half is therefore longer than the derivation above
-assumed. It holds the spread of the derates between the group's late
-reference arrival and the top register's early one, besides the top's own
-wires and buffers. The group's own half is correspondingly shorter than its
-288 ps, so the flat slack stays positive. The misses stand in
-``signoff/pending``. The budgets must be derived again from the rebuilt
-top's report. For ``scan_out`` no single figure fits every instance at the
-slow corner, because ``u_group2`` has the longest top share (533.9 ps) and
-``u_group3`` the longest group half (155.0 ps), which together exceed the
-688 ps by 0.9 ps, so there the top's path must be shortened.
+With the 400 ps budgets on every pin, the routed top of the record "Top
+sign-off with the sensor corridor kept clear" took more than 400 ps on
+``in_data``, ``in_mask``, ``scan_in``, ``out_data``, ``out_valid`` and
+``scan_out``, and needed ``out_data``, ``out_valid`` and ``scan_out`` held
+after the clock, while every path through a group pin met the flat check
+(setup slack 6.2 ps or more, hold 29.8 ps or more). The partition had been
+closed against budgets that the top did not deliver. The budgets of the
+table above come from that report, and the group is closed against them.
 
 The timing views for the top are written from the functional file without its
 ``set_driving_cell`` line, because the model would otherwise count the clock

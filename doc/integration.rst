@@ -370,7 +370,8 @@ Partition budgets
 The lane-group partition's ports are registered inside it. Its budgets, set
 in ``constraints/lane_group_func.sdc`` and ``constraints/lane_group_shift.sdc``
 and counted from the mean clock arrival at its registers, leave 400 ps of
-each cycle to the top on either side:
+each cycle to the top on either side, and more on the pins where the routed
+top needs more:
 
 .. list-table::
    :header-rows: 1
@@ -378,28 +379,41 @@ each cycle to the top on either side:
    * - Ports
      - Input delay, max / min
      - Output delay, max / min
-   * - ``in_*``, ``rst_n``, ``scan_en``, ``scan_in``
+   * - ``in_func``, ``in_valid``, ``in_table_write``, ``rst_n``, ``scan_en``
      - 400 / 20 ps
      -
-   * - ``out_*``, ``scan_out``
+   * - ``in_data``
+     - 500 / 20 ps
      -
-     - 400 / 0 ps
+   * - ``in_mask``
+     - 445 / 20 ps
+     -
+   * - ``scan_in``
+     - 495 / 15 ps
+     -
+   * - ``out_data``
+     -
+     - 520 / -60 ps
+   * - ``out_valid``
+     -
+     - 545 / -40 ps
+   * - ``scan_out``
+     -
+     - 550 / -20 ps
+
+A negative output minimum means that the top's capturing register needs the
+group's output held that long after the group's mean clock arrival.
 
 The partition's timing views are written for each corner in a session of its
 own, from constraints without a driving cell, and the top's clock tree
 balances the partitions' clock pins by the insertion that the views give.
 
 ``make budget-report`` holds these budgets against flat timing of both
-levels, as :doc:`constraints` describes. On the layouts of the record "Top
-sign-off with the sensor corridor kept clear" every path through a group pin
-meets flat setup and hold. The top takes more than its 400 ps on six groups
-of pins, most of all on ``scan_out`` (532.6 ps at SS), ``out_valid``
-(526.3 ps), ``out_data`` (501.5 ps) and the ``in_data`` pins of ``u_group1``
-(480.5 ps), and it needs ``out_data`` of ``u_group0`` held 47.7 ps at SS and
-that of ``u_group2`` 22.8 ps at FF longer than the 0 ps minimum provides.
-The budgets are therefore not derived from the top's paths. Setting them again
-from the report's last table changes the partition's constraints, layout and
-sign-off, and each miss stands in ``signoff/pending`` until then.
+levels, as :doc:`constraints` describes. The budgets above were derived from
+that report on the layouts of the record "Top sign-off with the sensor
+corridor kept clear", where the top took up to 532.6 ps (``scan_out``) of the
+first 400 ps budgets and needed ``out_data`` held 47.7 ps, each with about
+20 ps of margin for setup and 12 ps for hold.
 
 Not signed off
 --------------
