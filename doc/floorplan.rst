@@ -103,6 +103,95 @@ No outline that routes and closes timing at both levels reaches 62%, so
 the chosen outline stays, and the miss is listed as pending with these
 figures.
 
+Outline at 62%
+~~~~~~~~~~~~~~
+
+The fourth attempt at the specification's outline removes the cause of each
+earlier miss together. The group stands its tables in columns, as in the
+third attempt, so that it needs no pin channels, and the top moves group
+1's quarter of the operand queue into the hub behind the transport register,
+as the second attempt did without that register. The west bar then holds
+only group 0's four queue slices and the fields SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - Width (um)
+     - Holds
+   * - West bar
+     - 0 to 44.064
+     - 44.064
+     - Port registers, sequencer, group 0's queue (five SRAMs in two
+       columns, 84 um high), return stages of group 0
+   * - ``u_group0``
+     - 44.064 to 156.384
+     - 112.320
+     - Tables in columns
+   * - Channel A
+     - 156.384 to 162.432
+     - 6.048
+     - Repeaters
+   * - ``u_group1``
+     - 162.432 to 274.752
+     - 112.320
+     -
+   * - Hub
+     - 274.752 to 335.232
+     - 60.480
+     - Sensor at the die center, transport register, queue of groups 1 to 3
+       (twelve SRAMs: eight east of the sensor as now, and group 1's four
+       north and south of the keep-out), return stages of groups 1 to 3,
+       ring registers, sensor control
+   * - ``u_group2``
+     - 335.232 to 447.552
+     - 112.320
+     -
+   * - Channel B
+     - 447.552 to 452.736
+     - 5.184
+     - Repeaters
+   * - ``u_group3``
+     - 452.736 to 565.056
+     - 112.320
+     -
+   * - East bar
+     - 565.056 to 570.780
+     - 5.724
+     - Ring port buffers and flit registers
+
+The die is 570.78 x 163.08 um (93,083 um\ :sup:`2`, 604 rows), under the
+goal of 93,340 um\ :sup:`2`. A group is 112.32 x 157.14 um (582 rows) at
+y = 2.97 um, and its origin stays on the 0.432 um grid. The die center is
+at x = 285.39 um, so the keep-out spans x = 275.39 to 295.39 um, 0.64 um
+east of group 1. The hub has 40.2 um east of the keep-out for its eight
+SRAMs and logic, as now, and 69.5 um of height north and south of the
+keep-out, where group 1's four slices stand two high on each side, clear of
+the sensor's pin corridor.
+
+The 2,133 west pins keep their layers, alternating between M4 and M6. At
+163.08 um they stand 0.0765 um apart on average (0.153 um on each layer),
+against 0.0833 um now. Lanes 0 to 7 and the operation fields take the middle
+of the edge beside the west bar's SRAM columns, lanes 8 to 15 stand on both
+sides of them, and lanes 16 to 31 at both ends, so that every lane whose
+operands go to the hub passes north or south of the columns.
+
+The group's pins stay on its west edge on M4 at 0.096 um. With the tables
+in columns, the group's logic lies in three bands between the columns, and
+the attempt reads its placed paths to set the band widths and which lanes
+share a band, so that no lane's datapath is drawn out along its band and no
+control from the west pins crosses the group in the cycle that decides it.
+
+The top's grid keeps its layers, widths and pitches. The bumps keep their
+checkerboard of 16 um pads, in 8 rows at (163.08 - 16) / 7 = 21.01 um and 27
+columns at the same pitch, so each rail has one bump per 883 um\ :sup:`2`
+against 1,066 now. The top draws the same current on 16% less area, and the
+denser bumps offset most of it, so the drop is expected near today's 1.30%
+against 1.6%, to be confirmed by ``make ir`` on the attempt. The group's own
+load is spread over 18% less area, which puts its drop near 0.28% against
+0.4%.
+
 Pin channels
 ------------
 

@@ -328,6 +328,63 @@ The slope multiply (28 x 18 bits) and the adder tree ahead of rounding are the
 deepest logic. They have two stages and one stage, to keep the SLVT share under
 its cap of 25% of cells.
 
+Pipeline at the specification's outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline at the specification's utilization (see :doc:`floorplan`,
+"Outline at 62%") needs a pipeline in which group 1 takes the far groups'
+path. Only group 0's quarter of the operand queue stays in the west bar.
+The transport register carries the operands of groups 1, 2 and 3 and the
+queue control into the hub one cycle later, where one bank of twelve slices
+issues to those three groups at edge 4, and group 1 returns through one hub
+stage, as groups 2 and 3 do. This pipeline is built only in the outline
+attempt of ``runs/19_outline_attempt.rst`` and not in the released design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group 0
+     - Groups 1, 2 and 3
+   * - 1
+     - Port input register (west bar)
+     - Port input register (west bar)
+   * - 2
+     - Queue write, or bypass register (west bar)
+     - Transport register (hub)
+   * - 3
+     - Issue register (west bar)
+     - Queue write, or bypass register (hub)
+   * - 4
+     - Group input register
+     - Issue register (hub)
+   * - 5
+     - Lane stages begin
+     - Group input register
+   * - 13
+     - Group output register
+     - (lane)
+   * - 14
+     - Return stage 1 (west bar)
+     - Group output register
+   * - 15
+     - Return stage 2 (west bar)
+     - Return stage (hub)
+   * - 16
+     - Port output register
+     - Port output register
+
+Every lane keeps 16 registers from pin to pin, and the ports, the credit
+count and every outcome at the ports stay as :doc:`interface` gives them. A
+droop stall, a full queue and a table write act on the issue edge of the
+west bar as before, and the hub bank repeats every write, read and load one
+cycle later, as the far bank does now, so that all banks hold the same
+entries. Table writes reach the table-read stage at edge 7 in group 0 and
+edge 8 in groups 1 to 3, so the acknowledgement still comes five edges after
+the west-bar issue register. Group 1's return stage is reset by the hub's
+copy of ``rst_n``. The lane group's ports and its nine cycles from input to
+output register do not change.
+
 Table writes
 ~~~~~~~~~~~~
 
