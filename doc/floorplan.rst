@@ -138,34 +138,34 @@ only group 0's four queue slices and the fields SRAM.
      - 112.320
      -
    * - Hub
-     - 274.752 to 335.232
-     - 60.480
+     - 274.752 to 335.664
+     - 60.912
      - Sensor at the die center, transport register, queue of groups 1 to 3
        (twelve SRAMs: eight east of the sensor as now, and group 1's four
        north and south of the keep-out), return stages of groups 1 to 3,
        ring registers, sensor control
    * - ``u_group2``
-     - 335.232 to 447.552
+     - 335.664 to 447.984
      - 112.320
      -
    * - Channel B
-     - 447.552 to 452.736
+     - 447.984 to 453.168
      - 5.184
      - Repeaters
    * - ``u_group3``
-     - 452.736 to 565.056
+     - 453.168 to 565.488
      - 112.320
      -
    * - East bar
-     - 565.056 to 570.780
-     - 5.724
+     - 565.488 to 570.780
+     - 5.292
      - Ring port buffers and flit registers
 
 The die is 570.78 x 163.08 um (93,083 um\ :sup:`2`, 604 rows), under the
 goal of 93,340 um\ :sup:`2`. A group is 112.32 x 157.14 um (582 rows) at
-y = 2.97 um, and its origin stays on the 0.432 um grid. The die center is
+y = 2.976 um, and its origin stays on the 0.432 um grid. The die center is
 at x = 285.39 um, so the keep-out spans x = 275.39 to 295.39 um, 0.64 um
-east of group 1. The hub has 40.2 um east of the keep-out for its eight
+east of group 1. The hub has 40.3 um east of the keep-out for its eight
 SRAMs and logic, as now, and 69.5 um of height north and south of the
 keep-out, where group 1's four slices stand two high on each side, clear of
 the sensor's pin corridor.
