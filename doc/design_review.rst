@@ -6,7 +6,9 @@ requirements before design work, by working concrete cases through it: area
 and pin counts against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Every
 finding below came with a failing case, and its fix is part of the
-specification. Rows S1 to S3 were raised later against the same architecture.
+specification. Rows S1 to S3 were raised later against the same architecture,
+and rows O1 to O5 against the change for the specification's outline
+("Pipeline at the specification's outline" in :doc:`specification`).
 A row stays open until the test or run that covers it exists. A bench entry
 names the testbench run that covers the row.
 
@@ -204,3 +206,57 @@ names the testbench run that covers the row.
        of 50 ps or more.
      - bench droop (short pulses)
      - closed: droop run passes with pulses shorter than a clk period
+   * - O1
+     - Group 1 keeps its pins on its west edge, so with its issue register
+       and return stage in the hub its own 525 port nets cross it on M6,
+       besides the operands and results that pass over it between the west
+       bar and the hub. Nets on M6 over group 1 rise from 1,088 to about
+       2,134 of about 2,309 free tracks at 157.14 um (92%), and the keep-out
+       closes M6 over 24 um of the hub's end of that band, where only a
+       0.656 um strip lies between group 1 and the keep-out.
+     - high
+     - None in this arrangement. Group 1 cannot face east, because its pin
+       band would face the keep-out. The attempt is judged at global routing
+       with the M6 count over each group.
+     - top global route and ``make m6-use`` of the attempt
+       (``runs/19_outline_attempt.rst``)
+     - open
+   * - O2
+     - Five queue SRAMs in two columns stand 84.7 um high, while group 0's
+       lanes and the controls take 40.6 um of the west edge, so about 580
+       nets of lanes 8 to 15 would cross the columns on M6 alone, as in the
+       arrangement that overflowed by 2,528 tracks in
+       ``runs/15_west_bar.rst``.
+     - high
+     - Three columns two high (56.4 um), as wide as today's three columns.
+     - top global route of the attempt
+     - open
+   * - O3
+     - The change names no band plan for the group. The same group outline
+       missed setup by 142.8 ps at global routing (lane 2's sum to
+       normalize) and, 4.6 um taller, by 86.4 ps (``in_valid`` to lane 3's
+       input clock gate).
+     - medium
+     - The attempt reads the group's placed paths and sets the bands from
+       them, and the change enters the built design only with the group
+       closing at global routing.
+     - group global route of the attempt
+     - open
+   * - O4
+     - Figures of the change disagreed with the scripts: group y, the room
+       east of the keep-out, the pin pitch, the east regions and a record
+       that did not yet exist.
+     - low
+     - The figures are those of the macro and pin scripts (2.976 um,
+       40.3 um, 0.074 um, the east bar of 5.292 um).
+     - :doc:`floorplan`, "Outline at 62%"
+     - closed
+   * - O5
+     - The same 108 bumps a rail carry the same current on 16% less area, so
+       the grid's own drop rises to about 1.26% on VDD by scaling, and four
+       queue SRAMs (55.6 mA) move into the sensor's bump column, for which
+       no figure was given.
+     - low
+     - The attempt runs the IR estimate and the sensor-pin figure.
+     - ``make ir`` and ``make check-sensor-drop`` of the attempt
+     - open

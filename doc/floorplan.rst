@@ -123,8 +123,8 @@ only group 0's four queue slices and the fields SRAM.
    * - West bar
      - 0 to 44.064
      - 44.064
-     - Port registers, sequencer, group 0's queue (five SRAMs in two
-       columns, 84 um high), return stages of group 0
+     - Port registers, sequencer, group 0's queue (five SRAMs in three
+       columns two high, 56 um), return stages of group 0
    * - ``u_group0``
      - 44.064 to 156.384
      - 112.320
@@ -171,8 +171,8 @@ keep-out, where group 1's four slices stand two high on each side, clear of
 the sensor's pin corridor.
 
 The 2,133 west pins keep their layers, alternating between M4 and M6. At
-163.08 um they stand 0.0765 um apart on average (0.153 um on each layer),
-against 0.0833 um now. Lanes 0 to 7 and the operation fields take the middle
+163.08 um they stand 0.074 um apart (0.148 um on each layer, about three M4
+and two M6 tracks), against 0.081 um now. Lanes 0 to 7 and the operation fields take the middle
 of the edge beside the west bar's SRAM columns, lanes 8 to 15 stand on both
 sides of them, and lanes 16 to 31 at both ends, so that every lane whose
 operands go to the hub passes north or south of the columns.
@@ -186,9 +186,13 @@ control from the west pins crosses the group in the cycle that decides it.
 The top's grid keeps its layers, widths and pitches. The bumps keep their
 checkerboard of 16 um pads, in 8 rows at (163.08 - 16) / 7 = 21.01 um and 27
 columns at the same pitch, so each rail has one bump per 883 um\ :sup:`2`
-against 1,066 now. The top draws the same current on 16% less area, and the
-denser bumps offset most of it, so the drop is expected near today's 1.30%
-against 1.6%, to be confirmed by ``make ir`` on the attempt. The group's own
+against 1,066 now. The top draws the same current on 16% less area from the
+same 108 bumps a rail, so the drop that the grid adds between bumps grows
+with the die height, to about 1.26% on VDD and 1.42% on VSS against 1.6%
+by scaling the figures of ``runs/17_top_signoff.rst``. The attempt must
+confirm them with ``make ir``, and the sensor's pins with ``make
+check-sensor-drop``, because group 1's four SRAMs stand in the sensor's bump
+column. The group's own
 load is spread over 18% less area, which puts its drop near 0.28% against
 0.4%.
 
