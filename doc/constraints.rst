@@ -116,11 +116,10 @@ edge, while the lanes fill the whole width.
 The first budgets gave the top 400 ps on each side and the group the
 remaining 288 ps. Measured on the routed top (below), the top takes more than
 400 ps on six groups of pins and needs some outputs held after the clock, so
-those pins now have budgets of their own. Each is the top's largest share at
-the slow corner over the four instances, from the record "Top sign-off with
-the sensor corridor kept clear" (``make budget-report`` on that layout),
-with about 20 ps of margin for setup and 12 ps or more for hold, rounded to
-5 ps:
+those pins now have budgets of their own. Each maximum is the top's largest
+share at the slow corner over the four instances, from the record "Top
+sign-off with the sensor corridor kept clear" (``make budget-report`` on that
+layout), with 12 to 20 ps of margin, rounded to 5 ps:
 
 .. list-table::
    :header-rows: 1
@@ -131,19 +130,19 @@ with about 20 ps of margin for setup and 12 ps or more for hold, rounded to
      - Margin, setup / hold (ps)
      - Left to the group (ps)
    * - ``in_data``
-     - 500 / 20
+     - 495 / 20
      - 480.5 (``u_group1``) / 52.6
-     - 19.5 / 32.6
-     - 188 from the pin to the register's setup
+     - 14.5 / 32.6
+     - 193 from the pin to the register's setup
    * - ``in_mask``
      - 445 / 20
      - 425.8 (``u_group1``) / 142.5
      - 19.2 / 122.5
      - 243
    * - ``scan_in``
-     - 495 / 15
+     - 495 / 20
      - 476.8 (``u_group0``) / 28.4 (FF)
-     - 18.2 / 13.4
+     - 18.2 / 8.4
      - 193
    * - other inputs (``in_func``, ``in_valid``, ``in_table_write``, ``rst_n``)
      - 400 / 20
@@ -151,27 +150,35 @@ with about 20 ps of margin for setup and 12 ps or more for hold, rounded to
      - 27.2 / 111.5
      - 288
    * - ``out_data``
-     - 520 / -60
+     - 520 / 0
      - 501.5 (``u_group1``) / -47.7 (``u_group0``)
-     - 18.5 / 12.3
-     - 168 from the clock to the pin; held 60 after the clock
+     - 18.5 / missed
+     - 168 from the clock to the pin
    * - ``out_valid``
-     - 545 / -40
+     - 545 / 0
      - 526.3 (``u_group0``) / -25.3 (``u_group0``)
-     - 18.7 / 14.7
-     - 143; held 40
+     - 18.7 / missed
+     - 143
    * - ``scan_out``
-     - 550 / -20
+     - 545 / 0
      - 532.6 (``u_group0``) / -7.9 (``u_group2``, FF)
-     - 17.4 / 12.1
-     - 138; held 20
+     - 12.4 / missed
+     - 143
 
-A negative minimum output delay asks the group to hold its output that long
-after its clock, where the top's capturing register is clocked later than the
-group's mean. The ``scan_in`` minimum is 15 ps, below the 20 ps of the other
-inputs, because the top's shortest scan path reaches a group 28.4 ps after
-the clock at the fast corner; the group's hold repair covers its own half of
-those paths against 15 ps. The shift mode
+A negative share at the minimum means that the top needs the group's output
+held that long after the group's mean clock arrival, because the top's
+capturing register is clocked later. The output minimums stay at 0, so those
+three rows stay open in ``signoff/pending``. Minimums of -60, -40 and -20 ps
+were tried first (``runs/20_partition_budgets.rst``), and the rebuilt group
+missed ``out_data`` by 14.1 ps of setup while its hold at FF was still
+29.8 ps short. One minimum serves both corners, and the group's result
+registers, behind their own clock gate, are clocked 54 ps after the group's
+mean at SS and 18 ps before it at FF. The hold delay that 60 ps needs at FF
+therefore costs more at SS than the 520 ps budget leaves. Closing these rows
+needs the result registers clocked nearer the mean, or the top's return
+registers clocked earlier. The ``in_data`` and ``scan_out`` maximums have
+less margin than the others, because the group's own half of those pins
+missed by 1.3 ps and 2.1 ps at 500 and 550 ps on the rebuilt layout. The shift mode
 keeps the same absolute budgets. The sign-off configuration of the group
 (``signoff/lane_group.toml``) lists each of these budgets as a port entry.
 

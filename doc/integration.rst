@@ -383,26 +383,23 @@ top needs more:
      - 400 / 20 ps
      -
    * - ``in_data``
-     - 500 / 20 ps
+     - 495 / 20 ps
      -
    * - ``in_mask``
      - 445 / 20 ps
      -
    * - ``scan_in``
-     - 495 / 15 ps
+     - 495 / 20 ps
      -
    * - ``out_data``
      -
-     - 520 / -60 ps
+     - 520 / 0 ps
    * - ``out_valid``
      -
-     - 545 / -40 ps
+     - 545 / 0 ps
    * - ``scan_out``
      -
-     - 550 / -20 ps
-
-A negative output minimum means that the top's capturing register needs the
-group's output held that long after the group's mean clock arrival.
+     - 545 / 0 ps
 
 The partition's timing views are written for each corner in a session of its
 own, from constraints without a driving cell, and the top's clock tree
@@ -412,8 +409,12 @@ balances the partitions' clock pins by the insertion that the views give.
 levels, as :doc:`constraints` describes. The budgets above were derived from
 that report on the layouts of the record "Top sign-off with the sensor
 corridor kept clear", where the top took up to 532.6 ps (``scan_out``) of the
-first 400 ps budgets and needed ``out_data`` held 47.7 ps, each with about
-20 ps of margin for setup and 12 ps for hold.
+first 400 ps budgets, each with 12 to 20 ps of margin. The top also needs
+``out_data``, ``out_valid`` and ``scan_out`` held after the group's clock (up
+to 47.7 ps at SS on ``out_data``), which the 0 ps minimums do not give. Those
+three rows stay open in ``signoff/pending``, because one minimum serves both
+corners and the hold delay that it needs at FF costs the group's setup more
+than the budget leaves (:doc:`constraints`). Flat hold passes on every pin.
 
 Not signed off
 --------------

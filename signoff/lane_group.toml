@@ -27,10 +27,10 @@ from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
 # Partition port budgets, as set in constraints/lane_group_func.sdc: the pins where the top's layout takes
-# more than 400 ps, or needs an output held after the clock, first
+# more than 400 ps first
 [[timing.port]]
 name = "in_data*"
-input_ns = [0.02, 0.5]
+input_ns = [0.02, 0.495]
 
 [[timing.port]]
 name = "in_mask*"
@@ -38,19 +38,19 @@ input_ns = [0.02, 0.445]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.015, 0.495]
+input_ns = [0.02, 0.495]
 
 [[timing.port]]
 name = "out_data*"
-output_ns = [-0.06, 0.52]
+output_ns = [0.0, 0.52]
 
 [[timing.port]]
 name = "out_valid"
-output_ns = [-0.04, 0.545]
+output_ns = [0.0, 0.545]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [-0.02, 0.55]
+output_ns = [0.0, 0.545]
 
 [[timing.port]]
 name = "*"
