@@ -170,8 +170,8 @@ held that long after the group's mean clock arrival, because the top's
 capturing register is clocked later. The output minimums stay at 0, so those
 three rows stay open in ``signoff/pending``. Minimums of -60, -40 and -20 ps
 were tried first (``runs/20_partition_budgets.rst``), and the rebuilt group
-missed ``out_data`` by 14.1 ps of setup while its hold at FF was still
-29.8 ps short. One minimum serves both corners, and the group's result
+missed ``out_data`` by 14.2 ps of setup while its hold at FF was still
+29.3 ps short. One minimum serves both corners, and the group's result
 registers, behind their own clock gate, are clocked 54 ps after the group's
 mean at SS and 18 ps before it at FF. The hold delay that 60 ps needs at FF
 therefore costs more at SS than the 520 ps budget leaves. Closing these rows
