@@ -218,9 +218,9 @@ names the testbench run that covers the row.
      - None in this arrangement. Group 1 cannot face east, because its pin
        band would face the keep-out. The attempt is judged at global routing
        with the M6 count over each group.
-     - top global route and ``make m6-use`` of the attempt
-       (``runs/19_outline_attempt.rst``)
-     - open
+     - top global route of the attempt (``runs/19_outline_attempt.rst``)
+     - open: the top's global route failed with 7,900 tracks over, 7,034
+       of the report's 7,500 overflow units horizontal over group 1
    * - O2
      - Five queue SRAMs in two columns stand 84.7 um high, while group 0's
        lanes and the controls take 40.6 um of the west edge, so about 580
@@ -230,7 +230,7 @@ names the testbench run that covers the row.
      - high
      - Three columns two high (56.4 um), as wide as today's three columns.
      - top global route of the attempt
-     - open
+     - closed: no overflow over the west bar in the attempt's global route
    * - O3
      - The change names no band plan for the group. The same group outline
        missed setup by 142.8 ps at global routing (lane 2's sum to
@@ -241,7 +241,9 @@ names the testbench run that covers the row.
        them, and the change enters the built design only with the group
        closing at global routing.
      - group global route of the attempt
-     - open
+     - closed: lane regions over each lane's table slot and the west pins'
+       registers and input clock gates beside their pins; the group routes
+       globally with 234 tracks over and -20.8 ps
    * - O4
      - Figures of the change disagreed with the scripts: group y, the room
        east of the keep-out, the pin pitch, the east regions and a record
@@ -259,4 +261,4 @@ names the testbench run that covers the row.
      - low
      - The attempt runs the IR estimate and the sensor-pin figure.
      - ``make ir`` and ``make check-sensor-drop`` of the attempt
-     - open
+     - open: not run, because the attempt's top did not route

@@ -72,7 +72,7 @@ at placement. Reaching 62% needs either fewer pins per channel (fewer lanes,
 or SRAMs of another shape) or content in the east half that matches the west
 bar.
 
-Three outlines were tried against the 62%, each through global routing at
+Four outlines were tried against the 62%, each through global routing at
 both levels:
 
 .. list-table::
@@ -98,6 +98,13 @@ both levels:
      - 61.9%
      - both levels route globally, but the group misses setup by 86.4 ps at
        global route
+   * - Tables in spread columns with lane regions, and group 1 fed from the
+       hub (``runs/19_outline_attempt.rst``)
+     - 93,083
+     - about 62% (synthesized)
+     - the group routes globally at -20.8 ps, but the top's global route
+       fails over group 1, whose own buses to and from the hub cross it
+       on M6
 
 No outline that routes and closes timing at both levels reaches 62%, so
 the chosen outline stays, and the miss is listed as pending with these
@@ -106,8 +113,10 @@ figures.
 Outline at 62%
 ~~~~~~~~~~~~~~
 
-The fourth attempt at the specification's outline removes the cause of each
-earlier miss together. The group stands its tables in columns, as in the
+This section gives the fourth attempt at the specification's outline, built
+through global routing in ``runs/19_outline_attempt.rst``. Its group routes,
+but its top does not, so it is not the chosen outline. It was planned to
+remove the cause of each earlier miss together. The group stands its tables in columns, as in the
 third attempt, so that it needs no pin channels, and the top moves group
 1's quarter of the operand queue into the hub behind the transport register,
 as the second attempt did without that register. The west bar then holds

@@ -1,0 +1,247 @@
+Fourth outline attempt: table columns in the group, group 1 through the hub
+============================================================================
+
+The die goal is 93,340 um2, which at the ratio of 3.5 allows at most
+571.6 x 163.3 um. The three earlier attempts (``03_outline_resize.rst``,
+``10_utilization_attempts.rst``) each found one cause. This attempt fixes
+them together, as "Outline at 62%" in the floorplan document and "Pipeline
+at the specification's outline" in the specification describe: a group of
+112.32 x 157.14 um with its tables in columns, one column of group 0's
+queue in the west bar, and group 1 fed through the transport register from
+the hub. The die is 570.78 x 163.08 um (93,083 um2). Both levels were taken
+through global routing and no further.
+
+The attempt's changes are kept as patches against commit ``6f8b02f``,
+written by ``git diff`` from the attempt's branches:
+``attempts/19_outline_group.patch`` (the group's floorplan, selected by
+``TABLE_ARRANGEMENT=spread_columns``) and ``attempts/19_outline_top.patch``
+(the RTL, its proof and unit test, and the top's floorplan). They apply to
+this commit with ``git apply``.
+
+RTL change
+----------
+
+The near queue bank keeps only group 0's four slices, and the transport
+register carries ``port_data[1023:256]`` and the queue control into the hub,
+whose bank of twelve slices issues to groups 1 to 3 at edge 4. Group 1
+returns through one hub stage. The top's ports and every lane's 16 cycles
+are unchanged. On the changed RTL:
+
+.. code-block:: text
+
+    signoff run signoff/sfu.toml --only lock,design,bench
+    PASS  design  14 of 14 items passed, 12 s
+    PASS  bench   15 of 15 items passed, 1129 s
+    figures: bench_latency_cycles=16 bench_droop_stall_cycles=4 bench_vectors_per_cycle=1
+
+The four-state check passed (and failed on its bad input), the control unit
+tests passed 14 of 14 at ``LANES`` 8 and 4, the transport reset proof and
+the surviving-mutant proofs passed, and the synthesized netlist was proved
+equal to the RTL. Synthesis gave 21,174 cells against 21,434 (7,437
+registers against 7,430). Coverage, mutants and gate-level simulation were
+not run.
+
+Group
+-----
+
+Attempt B's columns were built again from the record's description. The
+placed figure matched (-253.9 against -254.1 ps), while the figure at
+global route did not (-85.2 against -142.8 ps), because the port budgets
+had changed since (commit ``6f8b02f``, ``20_partition_budgets.rst``). The
+placement showed every lane spread over the whole group, and lane 2's sum to
+normalize path running from x = 56 to x = 21 um:
+
+.. code-block:: text
+
+    u_sum.total[1] (56.1,94.6) -> rebuffer9602 (43.7,147.0) -> XNOR (27.6,83.8)
+      -> ... -> u_normalize.sticky (21.3,88.7)                               -31.1 ps
+    in_mask[4] (0,35.5) -> AND (18.1,101.4) -> OR (9.3,123.0) -> INV (19.7,107.1)
+      -> INV (20.1,64.7) -> gen_input[4] ICG/ENA (20.7,17.7)                  -86.3 ps
+
+Four causes were fixed in the floorplan, and the RTL was left as it is:
+
+* Each lane owns one third of a pair of table columns, and its cells are
+  held in a region over that slot during global placement (lane regions).
+  No register path fails after the tree's repair.
+* The registers behind the west pins and each lane's input clock gate are
+  fixed beside the pins during global placement, as the top does with its
+  port registers. ``in_mask`` to the input clock gates then reads +6.6 to
+  +37.8 ps, so neither per-band register copies nor an enable without a
+  clock gate were needed.
+* The tables stand flush with the north and south edges, which leaves
+  15.6 um gaps that open straight into the pin slot (overflow 1,960 to 294
+  tracks).
+* The clock pin stands 25 um north of the port registers and the tree is
+  built of SLVT buffers, so the port registers are clocked 15 ps early at
+  the fast corner in place of 33 ps.
+
+.. list-table:: Group at 112.32 x 157.14 um, constraints of ``6f8b02f``
+   :header-rows: 1
+
+   * - Run
+     - Global route (tracks over, % above 100%, tightest)
+     - WNS placed / after the tree's repair / global route (ps)
+     - Cells (taps)
+   * - Rows, the chosen group (125.28 x 171.72 um)
+     - 3, 0.0%, 98%
+     - -77.7 / -17.9 / -13.1
+     - 37,049 (1,391)
+   * - B, stacked columns
+     - 216, 1.1%, 113%
+     - -253.9 / -98.5 / -85.2
+     - 38,426 (3,378)
+   * - Lane regions, pins north and south, gaps at the table ends
+     - failed, 3,997, 5.9%, 204%
+     - -485.9 / - / -
+     - -
+   * - Pins in the middle slot
+     - 1,216, 2.5%, 118%
+     - -429.4 / -37.0 / -34.0
+     - 35,186
+   * - Tables flush with both edges
+     - 360, 0.5%, 110%
+     - -377.7 / -41.8 / -39.9
+     - 37,375 (3,420)
+   * - SLVT tree buffers
+     - 304, 0.5%, 110%
+     - -377.7 / -34.0 / -36.9
+     - 36,832
+   * - Clock pin north (chosen)
+     - 234, 0.5%, 109%
+     - -378.9 / -20.6 / -20.8
+     - 35,892 (3,420)
+
+The placed figure of the spread runs counts unbuffered wires of about
+100 um from the pins to the lanes, which the tree's repair buffers. In the
+chosen run the remaining misses are port paths (``out_data``, ``scan_out``,
+``out_valid``), under the first budgets' output minimums that commit
+``ec1c766`` took back to 0, and hold at the fast corner reads -17.4 ps at
+global route (-30.2 ps for the chosen group). Five more single rounds
+(bands of 8.28 um, the clock pin beside lane 0's table, the edge strip split
+at ``in_valid``, edge registers out of the region votes, no SLVT list) were
+not better, and both lines stopped after two rounds.
+
+.. image:: images/lane_group_spread_columns_placed.png
+   :width: 250
+   :alt: Placed group of the fourth attempt, 112.32 x 157.14 um, tables in spread columns
+
+Top
+---
+
+The top read an abstract of the chosen group written from its database
+after the tree, and the timing views of the group of ``ec1c766``. The west
+bar holds group 0's four slices and the fields SRAM in three columns two
+high, and the west edge carries group 0's lanes and the controls in its
+middle, lanes 8 to 11 and 12 to 15 on either side of them and lanes 16 to
+31 at the ends. The hub holds groups 2 and 3's eight slices east of the
+sensor as before, and group 1's four two high north and south of the
+keep-out.
+
+.. code-block:: text
+
+    [INFO GRT-9038] Overflow: 7900 tracks on 7842 gcell edges, 3145 edges short of tracks.
+    [INFO GRT-9011] Tightest area (275.9, 69.5) (278.2, 71.8) um: 166% of what
+        detailed routing can fill; 28.8% of the die is above 100%.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The west bar routed: none of the congestion report's overflow lies there,
+so three columns two high carry lanes 8 to 15 past the queue as the review
+asked. 7,268 of the report's 7,500 overflow units lie over group 1, 7,034 of
+them horizontal, where M6 is the only layer. This is the review's finding
+O1. Group 1's pins stay on its west edge, so its own operands from the hub
+and its results to the hub cross it on M6, besides the operands and results
+of groups 2 and 3, and the tightest spot is where those buses meet the
+keep-out, 0.656 um east of group 1. The repair after the tree ended at
+-115.7 ps, at ``u_port_out.res_data[389]``, a lane-12 result from group 1's
+hub stage.
+
+Two more rounds moved what crosses group 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Global route
+     - WNS after the tree's repair (ps)
+   * - 1
+     - as above
+     - 7,900 tracks over, 3,145 edges short, 28.8% above 100%
+     - -115.7
+   * - 2
+     - group 1's return stage in the west bar, and its four slices as a
+       third hub column east of the others
+     - 70,128 over, 20,170 short, 44.0%
+     - -436.6 (``u_group1/scan_in[7]``)
+   * - 3
+     - round 1 with group 1's return stage in the west bar
+     - 65,348 over, 17,831 short, 42.6%
+     - -146.6 (group 1's return stage)
+
+Both rounds made group 1's M6 worse (21,362 and 23,393 overflow units over
+it), and the line was stopped. Round 1 was built again at the same thread
+count and gave the same figures.
+
+.. image:: images/sfu_outline_attempt_placed.png
+   :width: 650
+   :alt: Placed top of the fourth attempt, 570.78 x 163.08 um, group 1's four queue slices north and south of the sensor
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chosen (``15_west_bar.rst``)
+     - Fourth attempt, round 1
+   * - Die (um)
+     - 621.81 x 177.66
+     - 570.78 x 163.08
+   * - Die area (um2)
+     - 110,471
+     - 93,083
+   * - Group (um)
+     - 125.28 x 171.72, tables in rows
+     - 112.32 x 157.14, tables in spread columns
+   * - West bar (um)
+     - 44.064, nine queue SRAMs
+     - 44.064, five queue SRAMs
+   * - Group global route
+     - 1 track over
+     - 234 over, 0 edges short, 0.5% above 100%
+   * - Group WNS after the tree's repair / global route (ps), constraints
+       of ``6f8b02f``
+     - -17.9 / -13.1 (rebuilt here)
+     - -20.6 / -20.8
+   * - Top WNS after the tree's repair (ps)
+     - +3.5 (``10_utilization_attempts.rst``, before the west bar of
+       ``15_west_bar.rst``)
+     - -115.7
+   * - Top global route
+     - 301 tracks over
+     - failed, 7,900 over, 28.8% above 100%
+   * - Top WNS at global route (ps)
+     - -113.4
+     - not reached
+
+Verdict
+-------
+
+The group now fits the outline and routes globally at 157.14 um with its
+timing near closure, which removes the cause of the second and third
+attempts' group misses. The top does not route at this outline, because
+with group 1's issue and return in the hub its own buses cross it on M6.
+The outline is not reached after four attempts, and the goal stays listed
+with the chosen outline's 110,471 um2. The nearest outline that routes
+globally at both levels is still the 98,419 um2 of
+``10_utilization_attempts.rst``. A top that reaches the goal needs group 1's
+port buses to reach the hub without crossing group 1 on M6: for example
+pins on both edges of the group (a change of the partition's ports, whose
+instances would then differ), or M8 for signals over the groups, which the
+specification keeps for power.
+
+Not run: detailed routing, extraction and sign-off of either level, the
+group's own timing views, hold after routing, ``make ir`` and the sensor-pin
+drop on the attempt (review rows O5), the floorplan check, and coverage and
+mutants on the changed RTL.
