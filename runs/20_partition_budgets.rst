@@ -122,6 +122,34 @@ minimums. The margins on the top's shares of ``17_top_signoff.rst`` are 14.5,
 Whether the rebuilt top stays within them is read from the budget report
 of the next whole sign-off.
 
+Scan inputs without a buffer
+----------------------------
+
+``make signoff`` from a clean checkout of ``ec1c766`` rebuilt exactly that
+group (same final netlist), and the group's sign-off failed on one item:
+
+.. code-block:: text
+
+    FAIL  electrical   12 of 13 items passed, 89 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[5]
+    PASS  slack        36 of 36 items passed, 90 s
+    SIGNOFF FAIL lane_group (not signed off): 26 passed; failed: electrical
+
+The flow buffers the ports before the scan chains are wired, so a chain's
+``scan_in`` reached its first scan flop straight from the pin unless hold
+repair put a buffer there, as it had on every earlier layout. With the new
+budgets ``scan_in[5]`` needed none. The stitch script now puts a buffer at
+each ``scan_in`` pin of the group (``SCAN_IN_BUFFER``, commit
+``f1ede24``), and the run was stopped before its top sign-off. The group
+built with the buffers passed the sign-off command's slack and electrical
+checks:
+
+.. code-block:: text
+
+    PASS  electrical   13 of 13 items passed, 68 s
+    PASS  slack        36 of 36 items passed, 68 s
+    figures: period_ns=0.709 setup_slack_ns=0.009847 hold_slack_ns=0.003291
+
 Not run
 -------
 
