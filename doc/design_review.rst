@@ -50,7 +50,7 @@ names the testbench run that covers the row.
      - Goals on ``vectors_per_cycle x passes_per_vector`` and
        ``latency_cycles - passes_per_vector``.
      - bench workload (FIGURE lines), goals of the top's sign-off
-     - figures printed (1.0 at 8 lanes, 1.0008 at 4); goals judged only in a whole top sign-off, not run yet
+     - closed: figures printed (1.0 at 8 lanes, 1.0008 at 4), and both goals passed in the top's whole sign-off of release 1.0 (``runs/18_release_1_0.rst``), where only the die area goal was open
    * - R4
      - A 200 ns droop alert during the boot load held one table write pending
        while about 24 more arrived on a ring without a ready signal. Each was
