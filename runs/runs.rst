@@ -350,3 +350,49 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - 301 tracks
      - 0
      - 6,931
+   * - ``18_release_1_0`` (clean checkout of ``8e05af8``)
+     - both
+     - sign-off, whole
+     - +21.8 and +5.0
+     - 0
+     - +9.6 and +8.0
+     - -
+     - 0
+     - 5,218 and 6,931
+   * - ``19_outline_attempt`` (fourth attempt, group)
+     - lane_group
+     - global route
+     - -20.8
+     - -
+     - -17.4
+     - 234 tracks
+     - -
+     - -
+   * - ``19_outline_attempt`` (fourth attempt, top, round 1)
+     - sfu
+     - global route, failed
+     - -115.7 after the tree's repair
+     - -49.1
+     - -
+     - 7,900 tracks
+     - -
+     - -
+   * - ``20_partition_budgets`` (first budgets, clean checkout of ``6f8b02f``)
+     - lane_group
+     - routed, stopped before sign-off
+     - -15.0
+     - -2.0
+     - -29.3
+     - -
+     - -
+     - -
+   * - ``20_partition_budgets`` (trimmed budgets, ``ec1c766``)
+     - lane_group
+     - sign-off, slack check
+     - +4.4
+     - 0
+     - +3.0
+     - -
+     - -
+     - -
+
