@@ -215,12 +215,15 @@ names the testbench run that covers the row.
        closes M6 over 24 um of the hub's end of that band, where only a
        0.656 um strip lies between group 1 and the keep-out.
      - high
-     - None in this arrangement. Group 1 cannot face east, because its pin
-       band would face the keep-out. The attempt is judged at global routing
-       with the M6 count over each group.
+     - None in this arrangement. Group 1 faces the hub once it is mirrored
+       and the west bar is narrowed to 35.424 um, which leaves 9.28 um
+       between its pins and the keep-out.
      - top global route of the attempt (``runs/19_outline_attempt.rst``)
-     - open: the top's global route failed with 7,900 tracks over, 7,034
-       of the report's 7,500 overflow units horizontal over group 1
+     - closed at global routing: the first arrangement failed with 7,900
+       tracks over, 7,034 of the report's 7,500 overflow units horizontal
+       over group 1; mirrored, the top routes globally with 896 tracks over
+       and 22 of the units over group 1. Not yet carried through detailed
+       routing
    * - O2
      - Five queue SRAMs in two columns stand 84.7 um high, while group 0's
        lanes and the controls take 40.6 um of the west edge, so about 580

@@ -102,9 +102,9 @@ both levels:
        hub (``runs/19_outline_attempt.rst``)
      - 93,083
      - about 62% (synthesized)
-     - the group routes globally at -20.8 ps, but the top's global route
-       fails over group 1, whose own buses to and from the hub cross it
-       on M6
+     - both levels route globally with timing near closure once group 1
+       is mirrored to face the hub; not carried through detailed routing
+       and sign-off
 
 No outline that routes and closes timing at both levels reaches 62%, so
 the chosen outline stays, and the miss is listed as pending with these
@@ -114,9 +114,10 @@ Outline at 62%
 ~~~~~~~~~~~~~~
 
 This section gives the fourth attempt at the specification's outline, built
-through global routing in ``runs/19_outline_attempt.rst``. Its group routes,
-but its top does not, so it is not the chosen outline. It was planned to
-remove the cause of each earlier miss together. The group stands its tables in columns, as in the
+through global routing in ``runs/19_outline_attempt.rst``. It was planned to
+remove the cause of each earlier miss together. Both levels route globally
+at this outline, but neither was carried through detailed routing and
+sign-off, so it is not yet the chosen outline. The group stands its tables in columns, as in the
 third attempt, so that it needs no pin channels, and the top moves group
 1's quarter of the operand queue into the hub behind the transport register,
 as the second attempt did without that register. The west bar then holds
@@ -185,6 +186,15 @@ and two M6 tracks), against 0.081 um now. Lanes 0 to 7 and the operation fields 
 of the edge beside the west bar's SRAM columns, lanes 8 to 15 stand on both
 sides of them, and lanes 16 to 31 at both ends, so that every lane whose
 operands go to the hub passes north or south of the columns.
+
+In the arrangement above, group 1's own buses from and to the hub crossed
+it on M6, and the top's global route failed with 7,900 tracks over (review
+row O1). The arrangement that routes mirrors group 1 (``MY``), so that its
+pins face the hub that feeds it, narrows the west bar to 35.424 um with its
+five SRAMs in two columns back to back, which leaves 9.28 um between group
+1's pins and the keep-out, and stands all twelve hub slices east of the
+sensor in three columns of four. The top's global route then has 896
+tracks over and no edge short, at -112.8 ps.
 
 The group's pins stay on its west edge on M4 at 0.096 um. With the tables
 in columns, the group's logic lies in three bands between the columns, and

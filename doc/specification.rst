@@ -338,8 +338,8 @@ The transport register carries the operands of groups 1, 2 and 3 and the
 queue control into the hub one cycle later, where one bank of twelve slices
 issues to those three groups at edge 4, and group 1 returns through one hub
 stage, as groups 2 and 3 do. This pipeline is built only in the outline
-attempt of ``runs/19_outline_attempt.rst``, whose top did not route, and not
-in the released design.
+attempt of ``runs/19_outline_attempt.rst``, which was taken through global
+routing, and not in the released design.
 
 .. list-table::
    :header-rows: 1

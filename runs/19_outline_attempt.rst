@@ -9,14 +9,17 @@ at the specification's outline" in the specification describe: a group of
 112.32 x 157.14 um with its tables in columns, one column of group 0's
 queue in the west bar, and group 1 fed through the transport register from
 the hub. The die is 570.78 x 163.08 um (93,083 um2). Both levels were taken
-through global routing and no further.
+through global routing and no further. The first top arrangement failed
+global routing, and a fourth round, with group 1 mirrored so that its pins
+face the hub, routed globally with timing near closure.
 
 The attempt's changes are kept as patches against commit ``6f8b02f``,
 written by ``git diff`` from the attempt's branches:
 ``attempts/19_outline_group.patch`` (the group's floorplan, selected by
 ``TABLE_ARRANGEMENT=spread_columns``) and ``attempts/19_outline_top.patch``
-(the RTL, its proof and unit test, and the top's floorplan). They apply to
-this commit with ``git apply``.
+(the RTL, its proof and unit test, and the top's floorplan of round 4b
+below). Both apply together to a checkout of ``6f8b02f`` with ``git
+apply``.
 
 RTL change
 ----------
@@ -179,12 +182,59 @@ Two more rounds moved what crosses group 1:
      - -146.6 (group 1's return stage)
 
 Both rounds made group 1's M6 worse (21,362 and 23,393 overflow units over
-it), and the line was stopped. Round 1 was built again at the same thread
+it), and that line was stopped. Round 1 was built again at the same thread
 count and gave the same figures.
 
 .. image:: images/sfu_outline_attempt_placed.png
    :width: 650
-   :alt: Placed top of the fourth attempt, 570.78 x 163.08 um, group 1's four queue slices north and south of the sensor
+   :alt: Macros of round 1, 570.78 x 163.08 um, group 1's four queue slices north and south of the sensor
+
+Group 1 mirrored
+~~~~~~~~~~~~~~~~
+
+The cause is that group 1's pins face away from the hub that now feeds it.
+Mirrored (``MY``), the group presents its pins to the hub, and its own
+buses no longer cross it. The mirrored pins need a channel beside the
+keep-out, because about 230 of them stand level with it. The west bar,
+which holds only five queue SRAMs, is narrowed to 35.424 um with the SRAMs
+in two columns back to back (three and two high), which moves groups 0 and
+1 west by 8.64 um and leaves 9.28 um between group 1's pins and the
+keep-out (about 250 M3 and 190 M5 tracks for the pins level with it). All
+twelve hub slices stand east of the sensor in three columns of four, the
+third facing the second across a 4 um pin channel, so that the channel
+north and south of the keep-out stays open. In round 4b the scan pins of
+the mirrored group also stand beside its pin edge, because round 4 left
+them on its west side and the repair ended at ``u_group1/scan_in[0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Global route
+     - WNS after the tree's repair / global route (ps)
+   * - 4, group 1 mirrored
+     - 183 tracks over, 0 edges short, 19.0% above 100%, tightest 147%
+     - -53.4 (``u_group1/scan_in[0]``) / -85.8 (TNS -1.56 ns)
+   * - 4b, with its scan pins beside its pin edge
+     - 896 tracks over, 0 edges short, 18.0% above 100%, tightest 150%
+     - -35.1 / -112.8 (TNS -0.41 ns)
+
+In round 4b, 598 of the congestion report's 896 overflow units lie in the
+hub and 188 in channel A, and only 22 over group 1. The worst path at global
+route in round 4 runs from group 3's hub return stage to the port output
+register (``u_port_out.res_data[824]``), the path that the chosen layout's
+post-route ECO closes from -113.4 ps at the same stage. In round 4b it lies
+inside the hub, from a copy of the transport's bypass select to the bank's
+issue register (``u_queue.u_far.issue_data[576]``), where the hub's twelve
+slices and 768 issue registers now crowd the logic. The worst hold path
+is group 1's output into its hub return stage (-17.5 ps), which hold repair
+after the tree had not yet met. The two rounds differ by more than their one
+change, so the global route's figures vary by a few hundred tracks and
+tens of picoseconds from one placement to the next.
+
+.. image:: images/sfu_outline_mirrored_placed.png
+   :width: 650
+   :alt: Placed top of round 4b, 570.78 x 163.08 um, group 1 mirrored, the hub's twelve queue slices in three columns
 
 Figures
 -------
@@ -195,53 +245,64 @@ Figures
    * - Figure
      - Chosen (``15_west_bar.rst``)
      - Fourth attempt, round 1
+     - Fourth attempt, round 4b
    * - Die (um)
      - 621.81 x 177.66
+     - 570.78 x 163.08
      - 570.78 x 163.08
    * - Die area (um2)
      - 110,471
      - 93,083
+     - 93,083
    * - Group (um)
      - 125.28 x 171.72, tables in rows
      - 112.32 x 157.14, tables in spread columns
+     - the same, group 1 mirrored
    * - West bar (um)
      - 44.064, nine queue SRAMs
      - 44.064, five queue SRAMs
+     - 35.424, five queue SRAMs
    * - Group global route
      - 1 track over
      - 234 over, 0 edges short, 0.5% above 100%
+     - the same group
    * - Group WNS after the tree's repair / global route (ps), constraints
        of ``6f8b02f``
      - -17.9 / -13.1 (rebuilt here)
      - -20.6 / -20.8
+     - the same group
    * - Top WNS after the tree's repair (ps)
      - +3.5 (``10_utilization_attempts.rst``, before the west bar of
        ``15_west_bar.rst``)
      - -115.7
+     - -35.1
    * - Top global route
      - 301 tracks over
      - failed, 7,900 over, 28.8% above 100%
+     - 896 over, 0 edges short, 18.0% above 100%
    * - Top WNS at global route (ps)
      - -113.4
      - not reached
+     - -112.8
 
 Verdict
 -------
 
-The group now fits the outline and routes globally at 157.14 um with its
-timing near closure, which removes the cause of the second and third
-attempts' group misses. The top does not route at this outline, because
-with group 1's issue and return in the hub its own buses cross it on M6.
-The outline is not reached after four attempts, and the goal stays listed
-with the chosen outline's 110,471 um2. The nearest outline that routes
-globally at both levels is still the 98,419 um2 of
-``10_utilization_attempts.rst``. A top that reaches the goal needs group 1's
-port buses to reach the hub without crossing group 1 on M6: for example
-pins on both edges of the group (a change of the partition's ports, whose
-instances would then differ), or M8 for signals over the groups, which the
-specification keeps for power.
+The group fits the outline and routes globally at 157.14 um with its timing
+near closure, which removes the cause of the second and third attempts'
+group misses. With group 1 fed from the hub, its pins facing the hub and
+the west bar narrowed, the top routes globally at 570.78 x 163.08 um
+(93,083 um2, under the 93,340 um2 goal), with a worst slack at global route
+like the chosen layout's at that stage and its overflow in the hub. Both levels
+therefore route globally with timing near closure. The outline is still not
+reached in a signed-off layout, because the group's detailed routing, its
+own sign-off and timing views, and the top's detailed routing, ECO, grid
+refit and sign-off were not run. The goal stays listed with the chosen
+outline's 110,471 um2, and the attempt's patches are the starting point for
+that work.
 
 Not run: detailed routing, extraction and sign-off of either level, the
-group's own timing views, hold after routing, ``make ir`` and the sensor-pin
-drop on the attempt (review rows O5), the floorplan check, and coverage and
-mutants on the changed RTL.
+group's own timing views (the top used those of the group of ``ec1c766``),
+hold after routing, ``make ir`` and the sensor-pin drop on the attempt
+(review row O5), the floorplan check, the power grid's refit to the new
+group height and bumps, and coverage and mutants on the changed RTL.
