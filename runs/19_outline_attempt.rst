@@ -128,8 +128,8 @@ Built again with the constraints and stitch script of ``2175de8`` (output
 minimums at 0 and a buffer at each scan input), the chosen group read
 -25.0 ps after the tree's repair and -19.6 ps at global route (TNS
 -45.4 ps), with 459 tracks over and 177 edges short, 0.7% of the group
-above 100% and the tightest spot (109%) at the west band's north end, where
-the new scan-input buffers stand beside the pins.
+above 100% and the tightest spot (109%) at (19.4, 114.0) um in the west
+band. The edges short were not read further.
 
 .. image:: images/lane_group_spread_columns_placed.png
    :width: 250
