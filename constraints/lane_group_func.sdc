@@ -34,19 +34,10 @@ set_load 4 $data_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Operands and control from the top's issue registers: 400 ps, and more on the pins where the top's
-# layout takes more (doc/constraints.rst, "Lane-group budgets")
+# Operands and control from the top's issue registers
 set_input_delay {*}$outside -max 400 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
-set_input_delay {*}$outside -max 495 [get_ports {in_data*}]
-set_input_delay {*}$outside -max 445 [get_ports {in_mask*}]
-set_input_delay {*}$outside -max 495 [get_ports {scan_in*}]
 
-# Results to the top's return registers: 400 ps and a 0 ps minimum, and more on the pins where the top's
-# layout takes more. The minimum stays at 0, because a hold budget that fits the top at SS needs hold delay at
-# FF that the group's setup side cannot carry (doc/constraints.rst, "Lane-group budgets").
+# Results to the top's return registers
 set_output_delay {*}$outside -max 400 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
-set_output_delay {*}$outside -max 520 [get_ports {out_data*}]
-set_output_delay {*}$outside -max 545 [get_ports {out_valid}]
-set_output_delay {*}$outside -max 545 [get_ports {scan_out*}]

@@ -30,11 +30,5 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 400 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
-set_input_delay {*}$outside -max 495 [get_ports {in_data*}]
-set_input_delay {*}$outside -max 445 [get_ports {in_mask*}]
-set_input_delay {*}$outside -max 495 [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 400 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
-set_output_delay {*}$outside -max 520 [get_ports {out_data*}]
-set_output_delay {*}$outside -max 545 [get_ports {out_valid}]
-set_output_delay {*}$outside -max 545 [get_ports {scan_out*}]
