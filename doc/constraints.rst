@@ -113,74 +113,21 @@ return registers stand in the adjacent channel, hub or bar. That half is
 short at the top, but the group's output registers must sit near the west
 edge, while the lanes fill the whole width.
 
-The first budgets gave the top 400 ps on each side and the group the
-remaining 288 ps. Measured on the routed top (below), the top takes more than
-400 ps on six groups of pins and needs some outputs held after the clock, so
-those pins now have budgets of their own. Each maximum is the top's largest
-share at the slow corner over the four instances, from the record "Top
-sign-off with the sensor corridor kept clear" (``make budget-report`` on that
-layout), with 12 to 20 ps of margin, rounded to 5 ps:
+The budgets give the top 400 ps on each side and the group the remaining
+288 ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Delay, max / min (ps)
-     - Top's share, max / min (ps)
-     - Margin, setup / hold (ps)
+     - Delay (ps)
      - Left to the group (ps)
-   * - ``in_data``
-     - 495 / 20
-     - 480.5 (``u_group1``) / 52.6
-     - 14.5 / 32.6
-     - 193 from the pin to the register's setup
-   * - ``in_mask``
-     - 445 / 20
-     - 425.8 (``u_group1``) / 142.5
-     - 19.2 / 122.5
-     - 243
-   * - ``scan_in``
-     - 495 / 20
-     - 476.8 (``u_group0``) / 28.4 (FF)
-     - 18.2 / 8.4
-     - 193
-   * - other inputs (``in_func``, ``in_valid``, ``in_table_write``, ``rst_n``)
-     - 400 / 20
-     - 372.8 (``in_func``, ``u_group1``) / 131.5
-     - 27.2 / 111.5
-     - 288
-   * - ``out_data``
-     - 520 / 0
-     - 501.5 (``u_group1``) / -47.7 (``u_group0``)
-     - 18.5 / missed
-     - 168 from the clock to the pin
-   * - ``out_valid``
-     - 545 / 0
-     - 526.3 (``u_group0``) / -25.3 (``u_group0``)
-     - 18.7 / missed
-     - 143
-   * - ``scan_out``
-     - 545 / 0
-     - 532.6 (``u_group0``) / -7.9 (``u_group2``, FF)
-     - 12.4 / missed
-     - 143
-
-A negative share at the minimum means that the top needs the group's output
-held that long after the group's mean clock arrival, because the top's
-capturing register is clocked later. The output minimums stay at 0, so those
-three rows stay open in ``signoff/pending``. Minimums of -60, -40 and -20 ps
-were tried first (``runs/20_partition_budgets.rst``), and the rebuilt group
-missed ``out_data`` by 14.2 ps of setup while its hold at FF was still
-29.3 ps short. One minimum serves both corners, and the group's result
-registers, behind their own clock gate, are clocked 54 ps after the group's
-mean at SS and 18 ps before it at FF. The hold delay that 60 ps needs at FF
-therefore costs more at SS than the 520 ps budget leaves. Closing these rows
-needs the result registers clocked nearer the mean, or the top's return
-registers clocked earlier. The ``in_data`` and ``scan_out`` maximums have
-less margin than the others, because the group's own half of those pins
-missed by 1.3 ps and 2.1 ps at 500 and 550 ps on the rebuilt layout. The shift mode
-keeps the same absolute budgets. The sign-off configuration of the group
-(``signoff/lane_group.toml``) lists each of these budgets as a port entry.
+   * - Inputs (``in_*``, ``rst_n``, ``scan_in``)
+     - input 400, minimum 20
+     - 288 from the pin to the register's setup
+   * - Outputs (``out_*``, ``scan_out``)
+     - output 400, minimum 0
+     - 288 from the clock to the pin
 
 The input minimum of 20 ps is the fastest clock-to-output of a top register at
 the fast corner, with no wire. The ports are driven by ``BUFx2_ASAP7_75t_R``
@@ -202,23 +149,161 @@ uncertainty, the top lets the output change. A negative figure means that
 the top needs the output held longer than the 0 ps minimum provides. The report (``build/budgets/budgets.rpt``) gives a table for
 each group of pins, with a row for each instance.
 
-The report ends with the budgets that the layout allows for each group of
-pins, over every instance, mode and corner: a maximum must be at least the
-top's largest share and at most what the group's own half leaves (the share
-plus the flat slack of the same pin), and a minimum at most the top's
-smallest share and at least what the group's own hold needs. A budget that
-the top's share exceeds is a miss, listed in ``signoff/pending`` under
-``budget_`` and the pin group's name, and a listed miss that the report no
-longer finds fails the check.
+On the layouts of the record "First full pass at both levels" every path
+through a group pin meets the flat check, but the top takes more than its
+share on several pins. The worst instance of each group of pins, in
+functional mode:
 
-With the 400 ps budgets on every pin, the routed top of the record "Top
-sign-off with the sensor corridor kept clear" took more than 400 ps on
-``in_data``, ``in_mask``, ``scan_in``, ``out_data``, ``out_valid`` and
-``scan_out``, and needed ``out_data``, ``out_valid`` and ``scan_out`` held
-after the clock, while every path through a group pin met the flat check
-(setup slack 6.2 ps or more, hold 29.8 ps or more). The partition had been
-closed against budgets that the top did not deliver. The budgets of the
-table above come from that report, and the group is closed against them.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Budget, max / min (ps)
+     - Top's share at SS, max (ps)
+     - Top's share, min over SS and FF (ps)
+     - Flat slack, setup at SS / hold (ps)
+   * - ``in_data``
+     - 400 / 20
+     - 448.9 (``u_group1``)
+     - 56.4
+     - 68.5 / 55.8
+   * - ``in_func``, ``in_mask``
+     - 400 / 20
+     - 385.4
+     - 88.1
+     - 55.5 / 90.5
+   * - ``in_valid``, ``in_table_write``
+     - 400 / 20
+     - 341.6
+     - 128.7
+     - 99.5 / 129.9
+   * - ``rst_n``
+     - 400 / 20
+     - 400.8 (``u_group1``)
+     - 62.1
+     - 118.9 / 66.3
+   * - ``scan_in``
+     - 400 / 20
+     - 428.4 (``u_group1``)
+     - 22.8
+     - 99.3 / 32.2
+   * - ``out_data``
+     - 400 / 0
+     - 488.3 (``u_group1``)
+     - -24.8 (``u_group2``, FF)
+     - 45.5 / 30.0
+   * - ``out_valid``
+     - 400 / 0
+     - 538.3 (``u_group1``)
+     - -3.2 (``u_group2``, FF)
+     - 12.0 / 45.3
+   * - ``scan_out``
+     - 400 / 0
+     - 533.9 (``u_group2``)
+     - -14.6 (``u_group2``, FF)
+     - 9.1 / 38.1
+
+The report ends with the budgets that the layout allows for each group of
+pins, over every instance, mode and corner. A maximum must be at least the
+top's largest share and at most what the group's own half leaves, which is
+the share plus the flat slack of the same pin. A minimum must be at most the
+top's smallest share and at least what the group's own hold needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Maximum allowed (ps)
+     - Minimum allowed (ps)
+   * - ``in_data``
+     - 448.9 to 451.9
+     - 7.3 to 56.4
+   * - ``in_func``
+     - 378.8 to 500.6
+     - 5.9 to 102.8
+   * - ``in_mask``
+     - 385.4 to 427.2
+     - 7.7 to 88.1
+   * - ``in_valid``, ``in_table_write``
+     - 341.6 to 437.5
+     - 3.9 to 128.7
+   * - ``rst_n``
+     - 400.8 to 518.2
+     - -2.5 to 62.1
+   * - ``scan_in``
+     - 428.4 to 499.9
+     - none
+   * - ``out_data``
+     - 488.3 to 505.5
+     - -46.7 to -24.8
+   * - ``out_valid``
+     - 538.3 to 546.3
+     - -47.8 to -3.2
+   * - ``scan_out``
+     - none
+     - -42.1 to -14.6
+
+No single minimum fits every ``scan_in`` pin, because the group's hold at
+``scan_in[7]`` of ``u_group3`` needs 27.3 ps while the top gives
+``scan_in[0]`` of ``u_group1`` only 22.8 ps. Each pin meets its flat hold
+check with 32 ps or more.
+
+The top's output half is therefore longer than the derivation above
+assumed. It holds the spread of the derates between the group's late
+reference arrival and the top register's early one, besides the top's own
+wires and buffers. The group's own half is correspondingly shorter than its
+288 ps, so the flat slack stays positive. The misses stand in
+``signoff/pending``. The budgets must be derived again from the rebuilt
+top's report. For ``scan_out`` no single figure fits every instance at the
+slow corner, because ``u_group2`` has the longest top share (533.9 ps) and
+``u_group3`` the longest group half (155.0 ps), which together exceed the
+688 ps by 0.9 ps, so there the top's path must be shortened.
+
+Budgets derived from the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget report on the layouts of the record "Top sign-off with the
+sensor corridor kept clear" gave the budgets below, each the top's largest
+share at SS over the four instances plus 12 to 20 ps, with the group's own
+half of each pin checked on a rebuilt group (``runs/20_partition_budgets.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Maximum (ps)
+     - Top's share at SS (ps)
+   * - ``in_data``
+     - 495
+     - 480.5 (``u_group1``)
+   * - ``in_mask``
+     - 445
+     - 425.8 (``u_group1``)
+   * - ``scan_in``
+     - 495
+     - 476.8 (``u_group0``)
+   * - ``out_data``
+     - 520
+     - 501.5 (``u_group1``)
+   * - ``out_valid``
+     - 545
+     - 526.3 (``u_group0``)
+   * - ``scan_out``
+     - 545
+     - 532.6 (``u_group0``)
+
+The group closed against these budgets with 0 ps output minimums and a
+buffer at each scan input, and passed the sign-off command's slack and
+electrical checks at +9.8 ps of setup and +3.3 ps of hold. Output minimums
+that give the top the hold it needs (-60, -40 and -20 ps) could not be
+closed, because one minimum serves both corners and the group's result
+registers are clocked 54 ps after its mean at SS and 18 ps before it at FF.
+The top built on that group, however, kept 30 router violations at channel
+A's south end, where repeaters crowd the channel, and its post-route ECO
+left 57. The budgets in effect are therefore still the 400 ps of the table
+above, on the layouts of release 1.0, and the six misses stay in
+``signoff/pending``. Adopting the derived budgets needs room in channel A's
+south end first.
 
 The timing views for the top are written from the functional file without its
 ``set_driving_cell`` line, because the model would otherwise count the clock

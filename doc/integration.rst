@@ -370,8 +370,7 @@ Partition budgets
 The lane-group partition's ports are registered inside it. Its budgets, set
 in ``constraints/lane_group_func.sdc`` and ``constraints/lane_group_shift.sdc``
 and counted from the mean clock arrival at its registers, leave 400 ps of
-each cycle to the top on either side, and more on the pins where the routed
-top needs more:
+each cycle to the top on either side:
 
 .. list-table::
    :header-rows: 1
@@ -379,42 +378,31 @@ top needs more:
    * - Ports
      - Input delay, max / min
      - Output delay, max / min
-   * - ``in_func``, ``in_valid``, ``in_table_write``, ``rst_n``, ``scan_en``
+   * - ``in_*``, ``rst_n``, ``scan_en``, ``scan_in``
      - 400 / 20 ps
      -
-   * - ``in_data``
-     - 495 / 20 ps
+   * - ``out_*``, ``scan_out``
      -
-   * - ``in_mask``
-     - 445 / 20 ps
-     -
-   * - ``scan_in``
-     - 495 / 20 ps
-     -
-   * - ``out_data``
-     -
-     - 520 / 0 ps
-   * - ``out_valid``
-     -
-     - 545 / 0 ps
-   * - ``scan_out``
-     -
-     - 545 / 0 ps
+     - 400 / 0 ps
 
 The partition's timing views are written for each corner in a session of its
 own, from constraints without a driving cell, and the top's clock tree
 balances the partitions' clock pins by the insertion that the views give.
 
 ``make budget-report`` holds these budgets against flat timing of both
-levels, as :doc:`constraints` describes. The budgets above were derived from
-that report on the layouts of the record "Top sign-off with the sensor
-corridor kept clear", where the top took up to 532.6 ps (``scan_out``) of the
-first 400 ps budgets, each with 12 to 20 ps of margin. The top also needs
-``out_data``, ``out_valid`` and ``scan_out`` held after the group's clock (up
-to 47.7 ps at SS on ``out_data``), which the 0 ps minimums do not give. Those
-three rows stay open in ``signoff/pending``, because one minimum serves both
-corners and the hold delay that it needs at FF costs the group's setup more
-than the budget leaves (:doc:`constraints`). Flat hold passes on every pin.
+levels, as :doc:`constraints` describes. On the layouts of the record "Top
+sign-off with the sensor corridor kept clear" every path through a group pin
+meets flat setup and hold. The top takes more than its 400 ps on six groups
+of pins, most of all on ``scan_out`` (532.6 ps at SS), ``out_valid``
+(526.3 ps), ``out_data`` (501.5 ps) and the ``in_data`` pins of ``u_group1``
+(480.5 ps), and it needs ``out_data`` of ``u_group0`` held 47.7 ps at SS and
+that of ``u_group2`` 22.8 ps at FF longer than the 0 ps minimum provides.
+The budgets are therefore not derived from the top's paths. Budgets derived
+from that report closed the group, but the top built on the rebuilt group
+did not route clean at channel A's south end (``runs/20_partition_budgets.rst``,
+and :doc:`constraints`, "Budgets derived from the routed top"), so the
+layouts and budgets of release 1.0 stand, and each miss stays in
+``signoff/pending``.
 
 Not signed off
 --------------

@@ -119,8 +119,8 @@ The budgets of commit ``ec1c766`` are therefore 495, 445 and 495 ps on the
 inputs with 20 ps minimums, and 520, 545 and 545 ps on the outputs with 0 ps
 minimums. The margins on the top's shares of ``17_top_signoff.rst`` are 14.5,
 19.2 and 18.2 ps on the inputs, and 18.5, 18.7 and 12.4 ps on the outputs.
-Whether the rebuilt top stays within them is read from the budget report
-of the next whole sign-off.
+Whether the rebuilt top stays within them was to be read from the budget
+report of the next whole sign-off.
 
 Scan inputs without a buffer
 ----------------------------
@@ -149,6 +149,39 @@ checks:
     PASS  electrical   13 of 13 items passed, 68 s
     PASS  slack        36 of 36 items passed, 68 s
     figures: period_ns=0.709 setup_slack_ns=0.009847 hold_slack_ns=0.003291
+
+The top on the rebuilt group
+----------------------------
+
+``make signoff`` from a clean checkout of ``f1ede24`` built the group with
+its scan-input buffers, and the top on it. Detailed routing of the top
+stopped with violations, and the post-route ECO, which routes again the
+nets of any violation left, could not clear them:
+
+.. code-block:: text
+
+    [WARNING DRT-9910] 30 violations are left after 25 rounds; this call does not close the route.
+    eco: 47 nets of the route's violations to route again
+    eco: 26 router violations
+    eco: 44 router violations
+    eco: 63 router violations
+    eco: 57 router violations
+    Error: eco.tcl, 183 eco: 57 router violations left after 4 passes
+
+CI on the same layout inputs failed at the same step with the same count.
+The violations lie on M6 and its vias at x = 167 to 181 um and y = 41 to
+58 um, which is channel A's south end and the edge of group 1 beside it,
+the spot whose repeater rows are about 80% full (``15_west_bar.rst``). The
+group's new port timing changed the top's repair there. A trial ECO in the
+working tree that also routed again every net with wire within a micron of
+a violation did worse (822 nets, then 107, 41, 68 and 89 violations), and it
+was not kept.
+
+The constraints, the group's sign-off configuration and the stitch script
+were therefore returned to those of ``8e05af8`` (commit ``ac332fb``), so the
+released layouts are those of release 1.0, and the six budget rows stay in
+``signoff/pending``. Adopting the derived budgets needs room at channel A's
+south end first.
 
 Not run
 -------
