@@ -138,8 +138,8 @@ group (same final netlist), and the group's sign-off failed on one item:
 The flow buffers the ports before the scan chains are wired, so a chain's
 ``scan_in`` reached its first scan flop straight from the pin unless hold
 repair put a buffer there, as it had on every earlier layout. With the new
-budgets ``scan_in[5]`` needed none. The stitch script now puts a buffer at
-each ``scan_in`` pin of the group (``SCAN_IN_BUFFER``, commit
+budgets ``scan_in[5]`` needed none. The stitch script was changed to put a
+buffer at each ``scan_in`` pin of the group (``SCAN_IN_BUFFER``, commit
 ``f1ede24``), and the run was stopped before its top sign-off. The group
 built with the buffers passed the sign-off command's slack and electrical
 checks:
@@ -188,6 +188,7 @@ Not run
 
 The thread count of the first trial (6) differs from that of the others and
 of ``make signoff`` (8), so its layout is not one that ``make`` rebuilds.
-No top was built against the trial groups. The hold rows' cause (the result
+No top was signed off against a rebuilt group, and the budget report was not
+run on one. The hold rows' cause (the result
 registers' clock arrival against the mean) was read from two layouts and
 not changed.
