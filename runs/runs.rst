@@ -395,4 +395,13 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - -
      - -
      - -
+   * - ``21_release_1_1`` (clean checkout of ``ac332fb``)
+     - both
+     - sign-off, whole, and the group's release run
+     - +21.8 and +5.0
+     - 0
+     - +9.6 and +8.0
+     - -
+     - 0
+     - 5,218 and 6,931
 
