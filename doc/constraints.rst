@@ -292,18 +292,62 @@ half of each pin checked on a rebuilt group (``runs/20_partition_budgets.rst``):
      - 545
      - 532.6 (``u_group0``)
 
-The group closed against these budgets with 0 ps output minimums and a
-buffer at each scan input, and passed the sign-off command's slack and
-electrical checks at +9.8 ps of setup and +3.3 ps of hold. Output minimums
-that give the top the hold it needs (-60, -40 and -20 ps) could not be
-closed, because one minimum serves both corners and the group's result
-registers are clocked 54 ps after its mean at SS and 18 ps before it at FF.
-The top built on that group, however, kept 30 router violations at channel
-A's south end, where repeaters crowd the channel, and its post-route ECO
-left 57. The budgets in effect are therefore still the 400 ps of the table
-above, on the layouts of release 1.0, and the six misses stay in
-``signoff/pending``. Adopting the derived budgets needs room in channel A's
-south end first.
+These maximums are in effect in ``constraints/lane_group_func.sdc`` and
+``lane_group_shift.sdc``, with a buffer at each scan input of the group
+(``SCAN_IN_BUFFER``), and the group's sign-off configuration names them under
+``[[timing.port]]``. A first trial of them with 0 ps output minimums closed
+the group, but the top built on it kept 30 router violations at channel A's
+south end (``runs/20_partition_budgets.rst``); the record
+``runs/22_partition_budgets.rst`` gives the layouts that adopted them.
+
+Hold budgets by corner
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's return registers need the group's results held after the group's
+mean clock arrival, about twice as long at SS as at FF (release 1.0's budget
+report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Top needs at SS (ps)
+     - Minimum at SS (ps)
+     - Top needs at FF (ps)
+     - Minimum at FF and TT (ps)
+   * - ``out_data``
+     - 47.7 (``u_group0``)
+     - -60
+     - 22.8 (``u_group2``)
+     - -35
+   * - ``out_valid``
+     - 25.3 (``u_group0``)
+     - -40
+     - 6.5 (``u_group2``)
+     - -20
+   * - ``scan_out``
+     - 0 or less
+     - -12
+     - 7.9 (``u_group2``)
+     - -18
+
+One minimum for both corners does not fit. The group's result registers stand
+behind their own clock gate and are clocked 54 ps after the group's mean at SS
+but 18 ps before it at FF, so a 60 ps minimum at FF needs about 43 ps of hold
+delay there, which costs the 520 ps setup budget more than it leaves at SS
+(the trial of ``runs/20_partition_budgets.rst`` missed it by 14.2 ps). At SS
+the group holds its results well past 60 ps without any delay.
+
+The files therefore give each corner its own output minimums. A session that
+times one corner takes that corner's: the sign-off command names the corner's
+role (``SIGNOFF_ROLE``), and elsewhere (the timing views, the hand-off and
+budget sessions) the cell libraries that are loaded tell it. The flow times
+the slow and the fast corner in one session and takes the fast corner's
+minimums, which are the ones that bind there: at SS the group holds its
+results longer than either figure asks. The typical corner takes the fast
+corner's figures too. The budget report reads the constraints as read at each
+corner (``build/handoff-work/lane_group/lane_group_MODE_CORNER.read.sdc``) and
+compares each corner's minimum with the top's need at that corner.
 
 The timing views for the top are written from the functional file without its
 ``set_driving_cell`` line, because the model would otherwise count the clock

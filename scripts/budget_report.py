@@ -46,7 +46,7 @@ def pin_group(port):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("session_dir")
-    parser.add_argument("read_sdc_dir", help="the partition's constraints as read, LEVEL_MODE_slow.read.sdc")
+    parser.add_argument("read_sdc_dir", help="the partition's constraints as read, LEVEL_MODE_CORNER.read.sdc")
     parser.add_argument("report")
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
@@ -65,8 +65,9 @@ def main():
         path = os.path.join(args.session_dir, f"{mode}_{corner}.pins.tsv")
         if not os.path.isfile(path):
             fail(f"{mode} {corner}: no group pin figures {path}")
+        # The partition's constraints as read at this corner, since its output minimums differ by corner
         period, setup_uncertainty, hold_uncertainty, delays = budgets(
-            os.path.join(args.read_sdc_dir, f"lane_group_{mode}_slow.read.sdc"))
+            os.path.join(args.read_sdc_dir, f"lane_group_{mode}_{corner}.read.sdc"))
 
         references = {}
         rows = {}
@@ -119,7 +120,7 @@ def main():
 
             # The budgets that this pin allows: the top needs a maximum of at least its share and a minimum of at
             # most its share, and the group's own half, which the flat slack leaves, bounds them from the other side
-            fit = fits.setdefault(key[:2], {"budget_max": budget_max, "budget_min": budget_min, "need_max": -math.inf,
+            fit = fits.setdefault(key[:2] + (corner,), {"budget_max": budget_max, "budget_min": budget_min, "need_max": -math.inf,
                                             "room_max": math.inf, "need_min": math.inf, "room_min": -math.inf})
             if top_max is not None:
                 fit["need_max"] = max(fit["need_max"], top_max)
@@ -173,17 +174,17 @@ def main():
             lines.append("")
         print(f"budget-report: {mode} {corner}: {len(rows)} pin groups and instances", flush=True)
 
-    # Budgets that fit every instance, mode and corner of the layout
-    lines.append("Budgets that the layout allows, over both modes and corners (ps)")
-    lines.append(f"  {'Pins':<16} {'Direction':<9} {'Max':>7} {'Allowed':>17}  {'Min':>5} {'Allowed':>17}")
-    for (pins, direction), fit in sorted(fits.items()):
+    # Budgets that fit every instance and mode of the layout, at each corner
+    lines.append("Budgets that the layout allows, over both modes, at each corner (ps)")
+    lines.append(f"  {'Pins':<16} {'Direction':<9} {'Corner':<6} {'Max':>7} {'Allowed':>17}  {'Min':>5} {'Allowed':>17}")
+    for (pins, direction, corner), fit in sorted(fits.items()):
         def allowed(low, high):
             if not math.isfinite(low) and not math.isfinite(high):
                 return f"{'no path':>17}"
             if low > high:
                 return f"{'none':>17}"
             return f"{low:8.1f} to {high:5.1f}" if math.isfinite(high) else f"{low:8.1f} or more"
-        lines.append(f"  {pins:<16} {direction:<9} {fit['budget_max']:7.0f} {allowed(fit['need_max'], fit['room_max'])}  "
+        lines.append(f"  {pins:<16} {direction:<9} {corner:<6} {fit['budget_max']:7.0f} {allowed(fit['need_max'], fit['room_max'])}  "
                      f"{fit['budget_min']:5.0f} {allowed(fit['room_min'], fit['need_min'])}")
     lines.append("")
 

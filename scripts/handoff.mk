@@ -160,7 +160,7 @@ check-sensor:
 # Partition budgets against flat timing at the slow and fast corner in both modes: a table for each group of
 # pins, with the budget, the top's share of the path and the flat slack
 BUDGET_DIR = $(CURDIR)/build/budgets
-budget-report: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/lane_group/lane_group_$(mode)_slow.sdc)
+budget-report: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF_DIR)/lane_group/lane_group_$(mode)_$(corner).sdc))
 	@status=0; FLAT_BUDGET_PINS=1 $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(BUDGET_DIR) || status=1; \
 	  $(PYTHON) $(CURDIR)/scripts/budget_report.py $(BUDGET_DIR)/sessions $(HANDOFF_WORK)/lane_group $(BUDGET_DIR)/budgets.rpt \
 	    --pending $(CURDIR)/signoff/pending || status=1; exit $$status
