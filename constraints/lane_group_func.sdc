@@ -34,42 +34,10 @@ set_load 4 $data_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Operands and control from the top's issue registers: 400 ps, and more on the pins where the top's
-# layout takes more (doc/constraints.rst, "Budgets derived from the routed top")
+# Operands and control from the top's issue registers
 set_input_delay {*}$outside -max 400 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
-set_input_delay {*}$outside -max 495 [get_ports {in_data*}]
-set_input_delay {*}$outside -max 445 [get_ports {in_mask*}]
-set_input_delay {*}$outside -max 495 [get_ports {scan_in*}]
 
-# Results to the top's return registers: 400 ps, and more on the pins where the top's layout takes more
+# Results to the top's return registers
 set_output_delay {*}$outside -max 400 $data_outputs
-set_output_delay {*}$outside -max 520 [get_ports {out_data*}]
-set_output_delay {*}$outside -max 545 [get_ports {out_valid}]
-set_output_delay {*}$outside -max 545 [get_ports {scan_out*}]
-
-# How long the results are held after the mean clock arrival, for each corner. The top's return registers
-# need them held about twice as long at SS as at FF, and the group's result registers, behind their own
-# clock gate, are clocked after its mean at SS and before it at FF, so one figure for both corners does not
-# fit (doc/constraints.rst, "Hold budgets by corner"). A session of one corner takes that corner's figures:
-# sign-off names the corner's role, and elsewhere the cell libraries that are loaded tell it. A session
-# with the slow and the fast corner together (the flow) takes the fast corner's, which bind there, and the
-# typical corner takes them too.
-if {[info exists ::env(SIGNOFF_ROLE)]} {
-  set hold_corner $::env(SIGNOFF_ROLE)
-} elseif {[llength [get_libs -quiet *_SS_*]] && ![llength [get_libs -quiet *_FF_*]]} {
-  set hold_corner slow
-} else {
-  set hold_corner fast
-}
-if {$hold_corner eq "slow"} {
-  set_output_delay {*}$outside -min 0 $data_outputs
-  set_output_delay {*}$outside -min -60 [get_ports {out_data*}]
-  set_output_delay {*}$outside -min -40 [get_ports {out_valid}]
-  set_output_delay {*}$outside -min -12 [get_ports {scan_out*}]
-} else {
-  set_output_delay {*}$outside -min 0 $data_outputs
-  set_output_delay {*}$outside -min -35 [get_ports {out_data*}]
-  set_output_delay {*}$outside -min -20 [get_ports {out_valid}]
-  set_output_delay {*}$outside -min -18 [get_ports {scan_out*}]
-}
+set_output_delay {*}$outside -min 0 $data_outputs

@@ -26,33 +26,7 @@ model = ["sim/fakeram7_256x32.sv"]
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
-# Partition port budgets, as set in constraints/lane_group_func.sdc: the pins where the top's layout takes
-# more than 400 ps first. The output minimums are given for each corner there; the first figure here is the
-# one that every corner's minimum meets.
-[[timing.port]]
-name = "in_data*"
-input_ns = [0.02, 0.495]
-
-[[timing.port]]
-name = "in_mask*"
-input_ns = [0.02, 0.445]
-
-[[timing.port]]
-name = "scan_in*"
-input_ns = [0.02, 0.495]
-
-[[timing.port]]
-name = "out_data*"
-output_ns = [-0.035, 0.52]
-
-[[timing.port]]
-name = "out_valid"
-output_ns = [-0.02, 0.545]
-
-[[timing.port]]
-name = "scan_out*"
-output_ns = [-0.012, 0.545]
-
+# Partition port budgets, as set in constraints/lane_group_func.sdc
 [[timing.port]]
 name = "*"
 input_ns = [0.02, 0.4]

@@ -41,7 +41,6 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
-export SCAN_IN_BUFFER = BUFx2_ASAP7_75t_L
 
 # Clock tree: SRAMs on the register tree, repair against the budgets after it
 export SRAM_MASTERS = fakeram_256x64 fakeram7_256x32

@@ -11,11 +11,6 @@ load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
-# The place-and-route tool's own repair settings, where the build names a file of them (tools/)
-if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
-  source $::env(ECO_REPAIR_HOOK)
-}
-
 # Constraints as after the tree: port budgets from the mean clock arrival at the registers
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -129,30 +124,17 @@ proc eco_route {block nets args} {
   }
 }
 
-# Repair setup, then hold where it misses, with the delay cells freed for it alone as after the tree, then
-# setup again, and return the nets of every instance that the repair and legalization added, resized, moved
-# or turned
+# Repair setup, then hold with the delay cells freed for it alone, as after the tree, and return the nets of
+# every instance that the repair and legalization added, resized, moved or turned
 proc eco_repair {block} {
   set before [eco_snapshot $block]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
-
-  # Hold repair runs only where hold misses its margin. With every endpoint met, it still pads those that
-  # meet hold narrowly with delay: on the groups built against the derived budgets it added 823 buffers and
-  # sized 714 cells with no hold miss, among them a repeater of the return path from the hub to the west
-  # bar's output registers turned from a BUFx2 into an HB1xp67, and that path then missed setup by 60.9 ps
-  # (runs/22_partition_budgets.rst). Where it does run, setup is repaired once more after it, with the delay
-  # cells barred again.
-  if {[eco_worst min] < $::env(ECO_HOLD_MARGIN)} {
-    if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-      unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-    }
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-    if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-      set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-    }
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
-  } else {
-    puts [format "eco: hold meets its %s ps margin (worst %.1f ps), no hold repair" $::env(ECO_HOLD_MARGIN) [eco_worst min]]
+  if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
   }
   detailed_placement
   check_placement -verbose
@@ -346,28 +328,9 @@ if {[dict size $nets] > 0} {
     set_global_routing_region_adjustment $keepout -layer $layer -adjustment 1.0
   }
   eco_route $block $nets
-
-  # A net that the router takes over the sensor again gets up to two more tries
-  for {set try 0} {$try < 2} {incr try} {
-    lassign [eco_keepout_nets $block] nets keepout
-    if {[dict size $nets] == 0} break
-    puts "eco: [dict size $nets] other nets still over the sensor or its halo, try [expr {$try + 2}]"
-    global_route -start_incremental
-    eco_route $block $nets
-  }
   foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
   lassign [eco_keepout_nets $block] nets keepout
-  if {[dict size $nets] > 0} {
-    dict for {name net} $nets {
-      foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] found x y
-        set dbu [$block getDbUnitsPerMicron]
-        puts "eco: $name pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at [format {%.2f %.2f} \
-          [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
-      }
-    }
-    error "eco: [dict size $nets] other nets still over the sensor: [dict keys $nets]"
-  }
+  if {[dict size $nets] > 0} { error "eco: [dict size $nets] other nets still over the sensor: [dict keys $nets]" }
   eco_extract $spef
   eco_report "sensor round"
 }

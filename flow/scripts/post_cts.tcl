@@ -80,53 +80,6 @@ foreach iterm $::sram_clock_pins {
   incr index
 }
 
-# Clock the registers that EARLY_CLOCK_REGISTERS names one buffer level early: each leaf that clocks them
-# gives them up to a buffer of their own (EARLY_CLOCK_BUFFER) on the input net of the buffer that drives the
-# leaf, placed beside the leaf. At the top these are the far groups' hub return stage, whose paths to the
-# west bar's output registers run 300 um and start about 100 ps after their ends are clocked at SS.
-if {[info exists ::env(EARLY_CLOCK_REGISTERS)]} {
-  set master [[ord::get_db] findMaster $::env(EARLY_CLOCK_BUFFER)]
-  if {$master eq "NULL"} { error "early clocks: no cell $::env(EARLY_CLOCK_BUFFER)" }
-  set moved {}
-  foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || ![string match $::env(EARLY_CLOCK_REGISTERS) [$inst getName]]} continue
-    set leaf_net [$clock_pin getNet]
-    dict lappend moved [$leaf_net getName] $clock_pin
-  }
-  if {[dict size $moved] == 0} { error "early clocks: no register matches $::env(EARLY_CLOCK_REGISTERS)" }
-  set index 0
-  set count 0
-  dict for {name pins} $moved {
-    set leaf_net [$block findNet $name]
-    set leaf ""
-    foreach iterm [$leaf_net getITerms] {
-      if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
-    }
-    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} { error "early clocks: $name has no buffer for a driver" }
-    set parent_net [[$leaf findITerm A] getNet]
-    set parent ""
-    foreach iterm [$parent_net getITerms] {
-      if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
-    }
-    if {$parent eq "" || [$parent findITerm A] eq "NULL"} { error "early clocks: [$parent_net getName] has no buffer for a driver" }
-    set source_net [[$parent findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $master "early_clock_buffer_$index"]
-    set net [odb::dbNet_create $block "early_clock_net_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source_net
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins { $pin connect $net }
-    set location [$leaf getLocation]
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
-    puts "early clocks: [llength $pins] registers of [$leaf getName] on [$buffer getName] from [$source_net getName]"
-    incr count [llength $pins]
-    incr index
-  }
-  puts "early clocks: $count registers on $index buffers"
-}
-
 # Connect the supply pins of the new clock buffers
 global_connect
 

@@ -138,19 +138,7 @@ dict for {domain chains} $domain_chains {
     set order $ordered
 
     # Wire scan_in, each QN to the next SI, and the last QN through a buffer to scan_out
-    # Where the level asks for it, scan_in also gets a buffer at its pin, because the ports were buffered
-    # before the chains were wired, and a chain start without one meets the scan flop straight from the pin.
     set previous [net_of_port $block "scan_in\[$chain\]"]
-    if {[info exists ::env(SCAN_IN_BUFFER)]} {
-      set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_IN_BUFFER)] "scan_in_buffer_$chain"]
-      set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
-      [$buffer findITerm A] connect $previous
-      [$buffer findITerm Y] connect $buffered
-      set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
-      $buffer setLocation [$pin xMin] [$pin yMin]
-      $buffer setPlacementStatus PLACED
-      set previous $buffered
-    }
     foreach inst $order {
       [$inst findITerm SI] connect $previous
       set output [[$inst findITerm QN] getNet]
@@ -182,5 +170,5 @@ dict for {domain chains} $domain_chains {
 }
 close $report
 
-# Connect the supply pins of the scan buffers
+# Connect the supply pins of the scan-out buffers
 global_connect

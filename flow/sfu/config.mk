@@ -38,9 +38,7 @@ export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 3.0
 export PRE_TAPCELL_TCL = $(FLOW_DIR)/sfu/rows.tcl
 export PDN_TCL = $(FLOW_DIR)/sfu/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/sfu/post_pdn.tcl
-export STRAP_CLEAR_GROUP = u_group0
-export STRAP_CLEAR_WIDTH = 0.7
+export POST_PDN_TCL = $(FLOW_DIR)/sfu/keepout.tcl
 
 # Routing layers: signals to M7, M8 and M9 for the supply
 export MIN_ROUTING_LAYER = M2
@@ -74,9 +72,6 @@ export SCAN_UNSCANNED = u_capture
 export SRAM_MASTERS = fakeregfile_64x64
 export TREE_CLOCK_PORT = clk
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
-# The far groups' hub return stage, clocked a buffer level early (flow/scripts/post_cts.tcl)
-export EARLY_CLOCK_REGISTERS = u_return.gen_group*.gen_far.u_hub.*
-export EARLY_CLOCK_BUFFER = BUFx12_ASAP7_75t_R
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -11,12 +11,8 @@ export ECO_HOLD_MARGIN = 5
 # extraction read two loads 4 ps over the limit where the flow's own read them under it.
 export ECO_MAX_SLEW = 305
 
-# Rounds after the first, each repairing timing where it misses and routing the changed nets again, since
-# routing a round's changes takes back part of what its repair gained: on the groups built against the
-# derived budgets the first round left -6.5 ps and the second +14.5 ps, and before the far return stage
-# was clocked early, four rounds went from -53.6 ps to -34.6, -10.5 and -2.4 ps
-# (runs/22_partition_budgets.rst).
-export ECO_ROUNDS = 3
+# Rounds after the first, each repairing timing where it misses and routing the changed nets again
+export ECO_ROUNDS = 0
 
 # Rounds that route the nets still over the slew limit again with the M6 and M7 capacity margin lifted
 export ECO_DETOUR_ROUNDS = 4

@@ -106,41 +106,32 @@ expect_failure trim_hold_negative "PASS u_sensor/trim\[0\] hold" "FAIL u_sensor/
   "$work/sensor_good.log" "$work/sensor_trim_hold.log" $?
 
 # Budgets: the flat sessions of the last budget report against the group's in_table_write budget cut to
-# 100 ps, a pin group that meets its budget and has no pending row; then against the out_data minimum of
-# the fast corner alone raised to 0 ps, which the top's return registers need held longer than
+# 100 ps, a pin group that meets its budget and has no pending row. The report reads the partition's
+# constraints as read at each corner, so both corners' files are copied and the slow one is changed.
 echo "faults: budgets"
 sessions=build/budgets/sessions
 if [[ ! -s $sessions/func_slow.pins.tsv ]]; then
   echo "faults: budgets not judged, no flat group pin figures in $sessions (run make budget-report)"
   failed=$((failed + 1))
 else
-  mkdir -p "$work/budgets_good" "$work/budgets_bad" "$work/budgets_hold"
+  mkdir -p "$work/budgets_good" "$work/budgets_bad"
   for mode in func shift; do
     for corner in slow fast; do
       read_sdc="build/handoff-work/lane_group/lane_group_${mode}_${corner}.read.sdc"
       cp "$read_sdc" "$work/budgets_good/"
-      cp "$read_sdc" "$work/budgets_hold/"
       if [[ $corner == slow ]]; then
         sed -E 's/^(set_input_delay )400\.0000( -clock \[get_clocks \{clk\}\] -max .*\{in_table_write\})/\1100.0000\2/' \
           "$read_sdc" >"$work/budgets_bad/$(basename "$read_sdc")"
       else
         cp "$read_sdc" "$work/budgets_bad/"
-        sed -E 's/^(set_output_delay )-[0-9.]+( -clock \[get_clocks \{clk\}\] -min .*\{out_data\[[0-9]+\]\})/\10.0000\2/' \
-          "$read_sdc" >"$work/budgets_hold/$(basename "$read_sdc")"
       fi
     done
   done
-  for kind in good bad hold; do
-    python3 scripts/budget_report.py "$sessions" "$work/budgets_$kind" "$work/budgets_$kind.rpt" --pending signoff/pending \
-      >"$work/budgets_$kind.log" 2>&1
-    status=$?
-    case $kind in
-      bad) expect_failure in_table_write_budget_100ps "budget-report: PASS" "FAIL budget max" \
-             "$work/budgets_good.log" "$work/budgets_bad.log" $status ;;
-      hold) expect_failure out_data_fast_minimum_0ps "budget-report: PASS" "FAIL budget min" \
-              "$work/budgets_good.log" "$work/budgets_hold.log" $status ;;
-    esac
-  done
+  python3 scripts/budget_report.py "$sessions" "$work/budgets_good" "$work/budgets_good.rpt" --pending signoff/pending \
+    >"$work/budgets_good.log" 2>&1
+  python3 scripts/budget_report.py "$sessions" "$work/budgets_bad" "$work/budgets_bad.rpt" --pending signoff/pending \
+    >"$work/budgets_bad.log" 2>&1
+  expect_failure in_table_write_budget_100ps "budget-report: PASS" "FAIL budget max" "$work/budgets_good.log" "$work/budgets_bad.log" $?
 fi
 
 echo "faults: hand-off $passed passed, $failed failed"
