@@ -18,9 +18,6 @@ endef
 # The stock flow on the place-and-route tool, from the synthesized netlist
 FLOW_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 
-# Settings of the place-and-route tool's repair for the post-route ECO
-ECO_TOOL_VARS = ECO_REPAIR_HOOK=$(TOOLS_DIR)/eco_repair.tcl
-
 # Layout pictures come from the open viewer, through DEF
 define layout_image
 	mkdir -p $(dir $(2))
