@@ -292,29 +292,36 @@ half of each pin checked on a rebuilt group (``runs/20_partition_budgets.rst``):
      - 545
      - 532.6 (``u_group0``)
 
-These maximums are in effect in ``constraints/lane_group_func.sdc`` and
-``lane_group_shift.sdc``, with a buffer at each scan input of the group
-(``SCAN_IN_BUFFER``), and the group's sign-off configuration names them under
-``[[timing.port]]``. A first trial of them with 0 ps output minimums closed
-the group, but the top built on it kept 30 router violations at channel A's
-south end (``runs/20_partition_budgets.rst``); the record
-``runs/22_partition_budgets.rst`` gives the layouts that adopted them.
+The group closed against these budgets with 0 ps output minimums and a
+buffer at each scan input, and passed the sign-off command's slack and
+electrical checks at +9.8 ps of setup and +3.3 ps of hold. The top built on
+that group kept 30 router violations at channel A's south end
+(``runs/20_partition_budgets.rst``). A second trial gave the outputs a hold
+minimum for each corner (below), cleared channel A's west edge of M5 straps
+and clocked the far return stage early, and the top on it closed, but flat
+timing across both levels missed by 7.4 ps inside the groups and the top took
+new shares of the pins (``runs/22_partition_budgets.rst``). The budgets in
+effect are therefore still the 400 ps of the table above, on the layouts of
+release 1.1, and the six misses stay in ``signoff/pending``. Adopting derived
+budgets needs them derived again from the top that the rebuilt group gives,
+until the two agree.
 
 Hold budgets by corner
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The top's return registers need the group's results held after the group's
-mean clock arrival, about twice as long at SS as at FF (release 1.0's budget
-report):
+This scheme was tried in ``runs/22_partition_budgets.rst`` and is not in
+effect. The top's return registers need the group's results held after the
+group's mean clock arrival, about twice as long at SS as at FF (release 1.0's
+budget report):
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Top needs at SS (ps)
-     - Minimum at SS (ps)
+     - Minimum tried at SS (ps)
      - Top needs at FF (ps)
-     - Minimum at FF and TT (ps)
+     - Minimum tried at FF and TT (ps)
    * - ``out_data``
      - 47.7 (``u_group0``)
      - -60
@@ -338,16 +345,18 @@ delay there, which costs the 520 ps setup budget more than it leaves at SS
 (the trial of ``runs/20_partition_budgets.rst`` missed it by 14.2 ps). At SS
 the group holds its results well past 60 ps without any delay.
 
-The files therefore give each corner its own output minimums. A session that
-times one corner takes that corner's: the sign-off command names the corner's
+The trial's files gave each corner its own output minimums. A session that
+times one corner took that corner's: the sign-off command names the corner's
 role (``SIGNOFF_ROLE``), and elsewhere (the timing views, the hand-off and
 budget sessions) the cell libraries that are loaded tell it. The flow times
-the slow and the fast corner in one session and takes the fast corner's
+the slow and the fast corner in one session and took the fast corner's
 minimums, which are the ones that bind there: at SS the group holds its
-results longer than either figure asks. The typical corner takes the fast
-corner's figures too. The budget report reads the constraints as read at each
+results longer than either figure asks. The typical corner took the fast
+corner's figures too. The group closed against them (sign-off setup +1.1 ps,
+hold +8.7 ps). The budget report reads the constraints as read at each
 corner (``build/handoff-work/lane_group/lane_group_MODE_CORNER.read.sdc``) and
-compares each corner's minimum with the top's need at that corner.
+compares each corner's minimum with the top's need at that corner, so it
+serves such minimums as well as today's single ones.
 
 The timing views for the top are written from the functional file without its
 ``set_driving_cell`` line, because the model would otherwise count the clock

@@ -405,3 +405,30 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - 0
      - 5,218 and 6,931
 
+   * - ``22_partition_budgets`` (hold minimums by corner, ``302ed0c``)
+     - lane_group
+     - sign-off, whole (fails record alone)
+     - +1.1
+     - 0
+     - +8.7
+     - -
+     - 0
+     - -
+   * - ``22_partition_budgets`` (top on that group, release 1.0's ECO)
+     - sfu
+     - ECO
+     - -60.4
+     - -
+     - +9.3
+     - -
+     - 0
+     - -
+   * - ``22_partition_budgets`` (straps cleared, far return stage early, ECO in four rounds, ``41ffd11``)
+     - sfu
+     - ECO; sign-off slack, electrical and clocks; flat timing
+     - +13.7 (sign-off), -7.4 flat
+     - 0
+     - +5.4
+     - -
+     - 0
+     - -
