@@ -229,10 +229,32 @@ report finds no single figure that fits every instance. The inputs, masks
 and ``out_valid`` now meet their budgets, so four of the six pending rows
 would have gone, and two new misses (``in_func``, and the flat check) come.
 
+The report's last table gives the budgets that this pair of layouts would
+allow, over every instance and both modes (ps):
+
+.. code-block:: text
+
+    Pins             Direction Corner     Max           Allowed    Min           Allowed
+    in_data[*]       input     slow       495    459.9 to 474.8     20      5.4 to 138.4
+    in_func[*]       input     slow       400    418.6 to 499.3     20     -9.4 to 205.4
+    out_data[*]      output    fast       520    290.7 to 609.1    -35              none
+    out_data[*]      output    slow       520    518.2 to 529.7    -60    -85.5 to -76.5
+    scan_in[*]       input     slow       495              none     20     40.4 to  59.7
+    scan_out[*]      output    slow       545    571.6 to 583.1    -12    -53.9 to -17.7
+
+``in_func``, ``scan_out`` and the slow ``out_data`` minimum have room. The
+fast ``out_data`` minimum has none: group 0's results must be held 44.1 ps
+at FF, and the group holds another instance's for less, while at SS the
+``out_data`` maximum leaves the group only 11.5 ps over the top's share. Hold
+delay at FF costs about as much again at SS, so the two meet only if the
+result registers, now clocked after the group's mean at SS and before it at
+FF behind their own clock gate, are clocked at the mean at both corners.
+
 The layout inputs were therefore returned to those of release 1.1. The next
-step is to derive the budgets again from this top, with the group built
-with setup margin on its SRAM address paths (its flow repairs to 0 ps), and
-to iterate until the group and the top agree.
+step is that change to the group's output clocking, then budgets derived
+again from the top that the rebuilt group gives, with setup margin on the
+group's SRAM address paths (its flow repairs to 0 ps), iterated until the
+group and the top agree.
 
 Not run
 -------
