@@ -560,6 +560,15 @@ the port data on its way to the hub and the far results on their way to the
 west bar. The global router gives M6 and M7 an adjustment of 0.05 and M2 to
 M5 one of 0.15 (``flow/sfu/fastroute.tcl``).
 
+The wires that cross group 0 and end at the repeaters of channel A come down
+from M6 at the channel's west edge. The core grid's M5 straps stand there as
+a VDD and VSS pair at x = 169.56 to 169.87 um, 0.22 to 0.53 um east of the
+group, so those wires have one M5 track column east of the pair to drop
+onto. The released top routes clean with it, but the two tops built on
+rebuilt groups left every one of their router violations there, and with the
+pair removed the second of them routed clean in 114 s against 374 s
+(``runs/22_partition_budgets.rst``). The released layout keeps the pair.
+
 Global routing of the top first overflowed at the west bar's east edge, where
 2,837 nets crossed 2,768 tracks, with 2,049 nets on M6 over group 0 and a
 total overflow of 12,561 tracks. The wires themselves were not the cause.
