@@ -564,10 +564,13 @@ The wires that cross group 0 and end at the repeaters of channel A come down
 from M6 at the channel's west edge. The core grid's M5 straps stand there as
 a VDD and VSS pair at x = 169.56 to 169.87 um, 0.22 to 0.53 um east of the
 group, so those wires have one M5 track column east of the pair to drop
-onto. The released top routes clean with it, but the two tops built on
-rebuilt groups left every one of their router violations there, and with the
-pair removed the second of them routed clean in 114 s against 374 s
-(``runs/22_partition_budgets.rst``). The released layout keeps the pair.
+onto. The released top routes clean with it, but the tops built on rebuilt
+groups left router violations there: all 30 of the trial of
+``runs/20_partition_budgets.rst`` after detailed routing, and part of those
+of the ECO passes in ``runs/22_partition_budgets.rst``, beside others at the
+west bar's north end. With the pair removed, detailed routing of such a top
+was clean in 114 s, against 374 s with it. The released layout keeps the
+pair.
 
 Global routing of the top first overflowed at the west bar's east edge, where
 2,837 nets crossed 2,768 tracks, with 2,049 nets on M6 over group 0 and a
