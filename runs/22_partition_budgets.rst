@@ -263,3 +263,27 @@ No whole sign-off of either level ran on these layouts, nor the own checks
 besides the budget report and flat timing. The early clock and the strap
 removal were judged only on the top built on the rebuilt group, not on
 release 1.1's.
+
+Release 1.1's layouts again
+---------------------------
+
+Commit ``1e2f7c3`` has release 1.1's layout inputs, with the budget report
+reading each corner's constraints as read and its fault test copying both
+corners' files. ``make signoff SIGNOFF_RUN_ARGS=--record THREADS=8`` on a
+fresh clone of it, with an empty home folder, ran from 02:26:30 to 04:33:14
+UTC (7,604 s), beside CI. It rebuilt the same layouts (the top's final DEF
+and the group's final netlist equal those of ``21_release_1_1.rst``), and
+``--record`` left ``runs/signoff.csv`` as it was:
+
+.. code-block:: text
+
+    signoff: PASS signoff-lane_group: SIGNOFF PASS lane_group: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    signoff: FAIL signoff-sfu: SIGNOFF OPEN sfu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    flat-timing: PASS setup func slow: WNS 4.3 ps, TNS 0.0 ps
+    flat-timing: PASS hold func fast: WNS 9.7 ps, TNS 0.0 ps
+    budget-report: PASS with 6 pending rows: budget_in_data, budget_in_mask, budget_out_data, budget_out_valid, budget_scan_in, budget_scan_out
+    signoff: 18 steps, 1 failed
+
+The 16 other steps (the project's own checks) passed. CI on a fresh clone of
+the same commit (``.ci/run``, empty home folder) passed 35 of 35 steps in
+1,939 s (02:26:32 to 02:58:51 UTC), the fault checks among them.

@@ -432,3 +432,12 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - -
      - 0
      - -
+   * - ``22_partition_budgets`` (release 1.1's layouts again, clean checkout of ``1e2f7c3``)
+     - both
+     - sign-off, whole
+     - +21.8 and +5.0
+     - 0
+     - +9.6 and +8.0
+     - -
+     - 0
+     - -
