@@ -339,9 +339,15 @@ derivative *g''* by up to *g''h*\ :sup:`2`/16 at best. The quarter offsets
 take out the parabola's mean in each quarter, and what remains is the
 parabola's slope across a quarter, which leaves about
 (3/64) *g''h*\ :sup:`2` in the outer quarters. Relative to the function
-value this gives the first-order estimates below, against the worst errors
-of the exhaustive run over every fraction at both exponent parities (and both
-signs for exp2).
+value this gives the first-order estimates below. The measured figures are
+the model's worst over every fraction at exponents 127 and 128 (both signs
+for exp2), which reaches every table entry and every multiplier operand.
+Below exponent 127, exp2 also truncates its argument to 2\ :sup:`-23` (see
+the format errors further down), which adds to the error of the table, so
+the exp2 figure is the model's worst over every exp2 operand that takes the
+datapath with a normal result (both signs, ``E`` from 1 to 133, the
+``--exp2-all`` run below). At
+exponents 127 and 128 alone the exp2 worst is 7.54e-6 at 0x3F818008.
 
 .. list-table::
    :header-rows: 1
@@ -357,9 +363,9 @@ signs for exp2).
      - 2\ :sup:`-6`
      - 0.48
      - 5.5e-6
-     - 7.54e-6 (2\ :sup:`-17.02`)
-     - 0x3F818008 (1.0117197)
-     - 8.1
+     - 7.58e-6 (2\ :sup:`-17.01`)
+     - 0xBF7CFFF1 (-0.98828036)
+     - 8.0
    * - log2 (absolute)
      - 2\ :sup:`-6`
      - 1.44 (*g''*)
@@ -424,17 +430,23 @@ The widths follow from the fitted values:
 A run over 2\ :sup:`22` random operand words per function, across the whole
 FP32 range, found no miss against the bound or the special-value rules. The
 largest error for a normal result there was 2\ :sup:`-15.27` for log2, from
-the rounding of large results, and the figures of the table for the others.
+the rounding of large results, 2\ :sup:`-17.02` for exp2, and the figures of
+the table for the reciprocal and the reciprocal square root.
 
 Running the checks
 ------------------
 
-``python3 model/check_error.py`` runs the exhaustive proof and the random
-run on 4 processes and prints the worst error and its operand for each
-function. It exits with 1 when any error exceeds the bound or any special
-value is wrong, and ``--tables DIR`` points it at another pair of table
-files. A copy of the tables with one reciprocal base raised by
-2\ :sup:`-13` made it fail at 2\ :sup:`-12.33`.
+``python3 model/check_error.py`` runs every fraction at exponents 127 and
+128 (both signs for exp2) and the random run on 4 processes, and prints the
+worst error and its operand for each function. For exp2 that is the worst at
+those two exponents. ``--exp2-all`` takes exp2 over every exponent from 1 to
+133 instead, which gives the figure of the table in about 3 minutes, and
+also counts normal results lost to a flush or an overflow (none). It
+exits with 1 when any error exceeds the bound, a normal exp2 result is lost
+or any special value is wrong,
+and ``--tables DIR`` points it at another pair of table files. A copy of the
+tables with one reciprocal base raised by 2\ :sup:`-13` made it fail at
+2\ :sup:`-12.33`.
 
 ``python3 model/generate_vectors.py`` writes ``tests/cases/lane_vectors.hex``.
 After two comment lines, each line holds three 32-bit hexadecimal words: the

@@ -47,8 +47,20 @@ def exhaustive_job(job):
     operands = (sign << 31) | (exponent << 23) | mantissa
     results = model.lane(function, operands, tables)
     error = error_of(function, operands, results)
+
+    # Keep exp2 results in the normal range, and count normal ones lost to a flush or overflow
+    lost = 0
+    if function == model.EXP2:
+        with np.errstate(all="ignore"):
+            want = exact(function, as_float32(operands))
+            got = as_float32(results)
+            slack = 1.0 + 2.0 * BOUND
+            normal = (want >= 2.0 ** -126) & (want < 2.0 ** 128)
+            lost = int((normal & (want >= 2.0 ** -126 * slack) & (want < 2.0 ** 128 / slack)
+                        & ~((got >= 2.0 ** -126) & np.isfinite(got))).sum())
+        error = np.where(normal, error, 0.0)
     worst = int(np.argmax(error))
-    return function, float(error[worst]), int(operands[worst])
+    return function, float(error[worst]), int(operands[worst]), lost
 
 
 def range_job(job):
@@ -104,25 +116,32 @@ def main():
     parser.add_argument("--tables", default=model.TABLE_DIR, help="folder with main.hex and offset.hex")
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--random", type=int, default=1 << 22, help="random operands per function")
+    parser.add_argument("--exp2-all", action="store_true",
+                        help="every exp2 operand that takes the datapath (exponents 1 to 133), not 127 and 128 alone")
     arguments = parser.parse_args()
 
     # Every fraction at both exponent parities, and both signs for exp2
     jobs = []
     for function in range(4):
         signs = (0, 1) if function == model.EXP2 else (0,)
-        for exponent in (127, 128):
+        exponents = range(1, 134) if function == model.EXP2 and arguments.exp2_all else (127, 128)
+        for exponent in exponents:
             for sign in signs:
                 for start in range(0, 1 << 23, CHUNK):
                     jobs.append((function, exponent, sign, start, arguments.tables))
     worst = {function: (0.0, 0) for function in range(4)}
+    lost = 0
     with multiprocessing.Pool(arguments.processes) as pool:
-        for done, (function, error, operand) in enumerate(pool.imap_unordered(exhaustive_job, jobs), 1):
+        for done, (function, error, operand, missing) in enumerate(pool.imap_unordered(exhaustive_job, jobs), 1):
+            lost += missing
             if error > worst[function][0]:
                 worst[function] = (error, operand)
-            if done % 8 == 0 or done == len(jobs):
+            if done % 64 == 0 or done == len(jobs):
                 print("check: exhaustive %d of %d chunks" % (done, len(jobs)), flush=True)
 
-        failed = False
+        failed = lost > 0
+        print("check: exp2 exponents %s, normal results lost to a flush or overflow: %d" % (
+            "1 to 133" if arguments.exp2_all else "127 and 128", lost))
         print("check: worst error over every fraction (bound 2^-14 = %.3e)" % BOUND)
         for function in range(4):
             error, operand = worst[function]
