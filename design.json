@@ -89,7 +89,10 @@
       "+test=queue +seed=8",
       "+test=tables +seed=9",
       "+test=resets +seed=10",
-      "+test=crossings +seed=11 +verilator+rand+reset+2"
+      "+test=crossings +seed=11 +verilator+rand+reset+2",
+      "+test=reset_overlap +seed=12",
+      "+test=reset_overlap +seed=13 +period_ns=4.0",
+      "+test=status_reset +seed=14"
     ],
     "timescale": "1ps/1ps"
   },

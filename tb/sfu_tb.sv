@@ -374,6 +374,8 @@ module sfu_tb;
       "tables": test_tables();
       "ring_reset": test_ring_reset();
       "crossings": test_crossings();
+      "reset_overlap": test_reset_overlap();
+      "status_reset": test_status_reset();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_report();

@@ -80,7 +80,7 @@ for lanes in 8 4; do
     package=$build/sfu_pkg_lanes4.sv
   fi
   if build_bench "top_lanes$lanes" sfu_control_tb "$package" "$root/tests/control/sfu_control_tb.sv"; then
-    tests="bypass credits stall overflow table reset"
+    tests="bypass credits stall overflow table reset reset_overlap status_reset"
     if [ "$lanes" = 8 ]; then
       tests="$tests droop_count"
     fi

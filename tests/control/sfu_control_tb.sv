@@ -617,6 +617,180 @@ module sfu_control_tb;
     drain(500);
   endtask
 
+  // Accepted table write met by rst_n, then ring_rst_n, at their minimum lengths
+  // Edge k counts clk edges from the launch (edge 1 is the first after it), slots count ring
+  // edges from the header. Edge 7 stands for no rst_n and slot 2 for no ring_rst_n, so each
+  // reset also runs alone. The clocks start together, so the phase moves by 450 ps a ring cycle.
+  task automatic test_reset_overlap();
+    int lost = 0;
+    int torn = 0;
+    int cases = 0;
+    $display("reset_overlap: rst_n from clk edges -1 to 6 after a TABLE_WRITE's launch, ring_rst_n from slots 3 to 6, together and alone");
+    for (int clk_edge = -1; clk_edge <= 7; clk_edge++)
+      for (int ring_slot = 2; ring_slot <= 6; ring_slot++) begin
+        logic [31:0] word = 32'h6000_0000 + 32'(cases);
+        logic [5:0] status;
+        logic [31:0] near_word;
+        logic [31:0] far_word;
+        longint header_edge;
+        longint launch;
+        longint first_after;
+        int count_before;
+        bit clk_reset = clk_edge <= 6;
+        bit ring_reset = ring_slot >= 3;
+        if (!clk_reset && !ring_reset)
+          continue;
+        cases++;
+
+        // Set the address and data registers
+        ring_write(8'h04, 16'h0000, status);
+        ring_write(8'h05, word[15:0], status);
+        ring_write(8'h06, word[31:16], status);
+        ring_write(8'h07, 16'h0000, status);
+        ring_write(8'h08, 16'h0000, status);
+        table_previous = table_word;
+        table_word = word;
+        table_issue_number = -1;
+        count_before = responses;
+
+        // Drive the header at a falling ring edge and find the clk edges around the launch
+        // Every input changes at a falling edge, clear of the edges that sample it.
+        @(negedge ring_clk);
+        header_edge = longint'($time) + RING_HALF;
+        launch = header_edge + 4 * RING_HALF;
+        first_after = CLK_HALF + ((launch - CLK_HALF) / (2 * CLK_HALF) + 1) * 2 * CLK_HALF;
+        fork
+          begin
+            ring_in_valid <= 1'b1;
+            ring_in_data <= {2'd1, 6'd0, 8'h09};
+            @(negedge ring_clk);
+            ring_in_data <= 16'h0000;
+            @(negedge ring_clk);
+            ring_in_valid <= 1'b0;
+            if (ring_reset) begin
+              repeat (ring_slot - 2) @(negedge ring_clk);
+              ring_rst_n <= 1'b0;
+              repeat (8) @(negedge ring_clk);
+              ring_rst_n <= 1'b1;
+            end
+          end
+          if (clk_reset) begin
+            #(first_after + longint'(clk_edge - 1) * 2 * CLK_HALF - CLK_HALF - 1 - longint'($time));
+            @(negedge clk);
+            rst_n <= 1'b0;
+            repeat (32) @(negedge clk);
+            rst_n <= 1'b1;
+          end
+        join
+        check(responses == count_before + 1 && response_status == 6'd0,
+              $sformatf("edge %0d slot %0d: TABLE_WRITE not answered with status 0", clk_edge, ring_slot));
+
+        // Check that operations after the resets use the new word
+        table_previous = word;
+        repeat (4) @(posedge ring_clk);
+        run_stream(1, 0);
+        drain(200);
+        repeat (60) @(posedge clk);
+        run_stream(1, 0);
+        drain(200);
+        near_word = dut.u_group0.gen_lane[0].u_lane.table_current;
+        far_word = dut.u_group3.gen_lane[LANES-1].u_lane.table_current;
+        if (near_word !== word && far_word !== word) lost++;
+        if (near_word === word && far_word !== word) torn++;
+        check(near_word === word && far_word === word,
+              $sformatf("rst_n from clk edge %s, ring_rst_n from slot %s: near groups hold %h, far groups %h, written %h",
+                        clk_reset ? $sformatf("%0d", clk_edge) : "none", ring_reset ? $sformatf("%0d", ring_slot) : "none",
+                        near_word, far_word, word));
+        repeat (10) @(posedge ring_clk);
+      end
+    $display("reset_overlap: %0d cases, %0d writes lost, %0d torn", cases, lost, torn);
+  endtask
+
+  // Read three registers in consecutive packets
+  task automatic ring_read_three(input logic [7:0] addresses [3], output logic [15:0] values [3]);
+    int count_before = responses;
+    fork
+      foreach (addresses[i]) begin
+        @(posedge ring_clk);
+        ring_in_valid <= 1'b1;
+        ring_in_data <= {2'd0, 6'd0, addresses[i]};
+        @(posedge ring_clk);
+        ring_in_data <= 16'h0000;
+        @(posedge ring_clk);
+        ring_in_valid <= 1'b0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        int waited = 0;
+        while (responses <= count_before + i && waited < 20) begin
+          @(posedge ring_clk);
+          waited++;
+        end
+        values[i] = response_data;
+      end
+    join
+  endtask
+
+  // Status snapshot read during rst_n after an overflow and a stream
+  task automatic test_status_reset();
+    logic [7:0] addresses [3] = '{8'h02, 8'h03, 8'h0C};
+    logic [15:0] values [3];
+    int stale = 0;
+    int window = 22 * 2 * RING_HALF / (2 * CLK_HALF) + 4;
+    $display("status_reset: 30 rounds of a 300-cycle stream, then rst_n with STATUS, ERROR and DROOP_COUNT read");
+    for (int round = 0; round < 30; round++) begin
+      int occupancy_history [$];
+      int lowest = 1000;
+      int highest = 0;
+      bit good;
+
+      // Overflow the queue under an alert, so that ERROR and DROOP_COUNT are set
+      set_alert(1'b1);
+      repeat (10) @(posedge clk);
+      run_stream(64, 0);
+      repeat (100) @(posedge clk);
+      ignore_credits = 1'b1;
+      accept_next = 1'b0;
+      run_stream(1, 0);
+      repeat (6) @(posedge clk);
+      ignore_credits = 1'b0;
+      set_alert(1'b0);
+      drain(3000);
+
+      // Stream, then rst_n at a random phase with reads 25 ring_clk cycles into it
+      run_stream(1000, 0);
+      fork
+        begin
+          repeat (300 + $urandom_range(63)) begin
+            @(posedge clk);
+            occupancy_history.push_back(dut.status_queue_occupancy);
+          end
+          stream_on = 1'b0;
+          rst_n <= 1'b0;
+          op_valid <= 1'b0;
+          repeat (200) @(posedge clk);
+          rst_n <= 1'b1;
+        end
+        begin
+          wait (!rst_n);
+          repeat (25) @(posedge ring_clk);
+          ring_read_three(addresses, values);
+        end
+      join
+      for (int i = occupancy_history.size() - window; i < occupancy_history.size(); i++) begin
+        if (occupancy_history[i] < lowest) lowest = occupancy_history[i];
+        if (occupancy_history[i] > highest) highest = occupancy_history[i];
+      end
+      good = values[0][0] && values[0][14:8] >= lowest && values[0][14:8] <= highest &&
+             values[0][1] == (values[0][14:8] == 0) && values[1] == 16'h0001 && values[2] == 16'h0001;
+      if (!good) stale++;
+      check(good, $sformatf("round %0d: STATUS %h ERROR %h DROOP_COUNT %h during rst_n, expected occupancy %0d to %0d, ERROR 1, DROOP_COUNT 1",
+                            round, values[0], values[1], values[2], lowest, highest));
+      stream_left = 0;
+      repeat (30) @(posedge ring_clk);
+    end
+    $display("status_reset: %0d of 30 reads during rst_n differ from the snapshot before it", stale);
+  endtask
+
   // Fail on a hang
   initial begin
     #(400_000_000);
@@ -638,6 +812,8 @@ module sfu_control_tb;
       "table": test_table();
       "reset": test_reset();
       "droop_count": test_droop_count();
+      "reset_overlap": test_reset_overlap();
+      "status_reset": test_status_reset();
       default: begin
         $display("FAIL unknown test");
         errors++;
