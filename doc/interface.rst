@@ -98,39 +98,47 @@ for each ``credit_return`` pulse. Operations are accepted in every cycle
 outside reset. An ``op_valid`` sampled at the same edge that first samples
 ``rst_n`` high is accepted.
 
-An operation is *held* from the cycle in which ``op_valid`` is sampled until
-the ``credit_return`` pulse for it. The unit can hold 64 operations. An
-``op_valid`` sampled while 64 operations are held breaks the credit protocol:
-the operation is dropped, gets no result and no credit, and sets
-``ERROR.queue_overflow``.
+An operation is *held* from the edge after the one that samples its
+``op_valid`` until the edge that samples its ``credit_return`` pulse, so an
+``op_valid`` sampled at the same edge as a credit pulse finds that credit
+returned. The queue occupancy in ``STATUS`` counts held operations in the
+same way. The unit can hold 64 operations. An ``op_valid`` sampled while 64
+operations are held breaks the credit protocol: the operation is dropped,
+gets no result and no credit, and sets ``ERROR.queue_overflow``.
 
 A vector takes ``ceil(8 / LANES)`` issue passes of one cycle each (one pass
-at the planned ``LANES`` of 8). ``credit_return`` pulses in the cycle after
-an operation leaves the queue, or the bypass register, on its last pass.
-Credits are returned in issue order, one pulse at most per cycle.
+at the planned ``LANES`` of 8). A pass is issued at the edge at which it
+enters the west-bar issue register, its issue edge. ``credit_return`` is
+driven after the issue edge of an operation's last pass, so the register file
+samples the pulse at the next edge. Credits are returned in issue order, one
+pulse at most per cycle.
 
 Results leave in the order in which the operations were accepted, each
 exactly once, on one ``res_valid`` cycle carrying all 32 lanes. The latency
 from the edge that samples ``op_valid`` to the edge at which the testbench
 first samples ``res_valid`` for it is 16 cycles when the queue is empty and
 no stall is active, for every lane, plus one cycle for each extra pass. Of
-these, the last 14 cycles run from the operation's issue edge (the edge at
-which it enters the west-bar issue register, two edges after the edge that sampled
-``op_valid`` when the queue is empty) to the edge at which the testbench
-first samples ``res_valid``, whatever the queue did before. The port output
-register is loaded 13 edges after the issue edge.
+these, the last 14 cycles run from the operation's issue edge (two edges
+after the edge that sampled ``op_valid`` when the queue is empty) to the edge
+at which the testbench first samples ``res_valid``, whatever the queue did
+before. The port output register is loaded 13 edges after the issue edge.
 
 Issue order and stalls
 ----------------------
 
-The sequencer issues at most one slot per cycle. A table write (see Ring
-registers) takes a slot of its own, with priority over the queue. Every
-operation therefore sees exactly the tables written in slots issued before
-its own. Between a table write and operations that travel at the same time,
-the order is free, with two bounds: an operation whose result left the pins
-before the ``TABLE_WRITE`` request reached the ring node used the old entry,
-and one accepted at the pins after the ``TABLE_WRITE`` response left the node
-uses the new entry.
+The sequencer issues at most one slot per cycle. The oldest held operation
+issues at the first edge at which it is ready, which is two edges after the
+edge that sampled its ``op_valid`` and after the last pass of the operation
+before it, unless a table-write slot or a droop stall takes that edge. A
+table write (see Ring registers) takes a slot of its own, with priority over
+the queue, but a table-write slot never falls between the passes of one
+operation. Every operation therefore sees exactly the tables written in slots
+issued before its own. Between a table write and operations that travel at
+the same time, the order is free, with two bounds: an operation whose result
+left the pins before the ``TABLE_WRITE`` request reached the ring node used
+the old entry, and one accepted at the pins after the ``ring_clk`` edge of
+slot 3 (slots as in Command timing), at which the next node samples the
+response's data flit, uses the new entry.
 
 Droop alert
 -----------
@@ -181,15 +189,16 @@ inactive.
        sees the reset up to three ``ring_clk`` edges late through its
        synchronizer. A table write accepted before
        the reset that had not reached the table-read stage stays pending and
-       is issued after the reset.
+       is issued after the reset, ahead of any operation accepted after it.
    * - ``ring_rst_n``
      - Clears the ring node, every ring register to its reset value (sensor
        disabled, trim 0), the status snapshot and the ring side of both
        handshakes. Packets in flight through the node are lost.
        ``ring_out_valid`` is low while it is low. After it ends, the node
        ignores flits until it has seen an idle slot (``ring_in_valid``
-       low, sampled after the reset ended). A table write that the ``clk``
-       side has already issued completes. Operations are not affected.
+       low, sampled at or after the edge at which the reset ends). A table
+       write that the ``clk`` side has already issued completes. Operations
+       are not affected.
 
 Ring interface
 --------------
@@ -295,7 +304,8 @@ Ring registers
      - ``STATUS``
      - RO
      - 0x0000
-     - ``[0]`` clk_in_reset, ``[1]`` queue_empty, ``[2]`` droop_stalled,
+     - ``[0]`` clk_in_reset, ``[1]`` queue_empty (no operation held,
+       occupancy 0), ``[2]`` droop_stalled,
        ``[3]`` table_write_pending, ``[14:8]`` queue occupancy (0 to 64,
        held operations including the one in the bypass register).
    * - 0x03
@@ -334,21 +344,27 @@ Ring registers
      - 0x0000
      - Droop events, wrapping at 16 bits.
 
-Unlisted bits read 0 and ignore writes. ``STATUS.clk_in_reset`` follows
-``rst_n`` through a synchronizer. The other ``STATUS`` fields, ``ERROR`` and
-``DROOP_COUNT`` are a snapshot of the ``clk`` domain that is renewed
-continuously, so a read can be up to 20 ``ring_clk`` cycles old. While
-``rst_n`` is low the snapshot is not renewed, so these fields keep their
-values from before the reset until a few ``ring_clk`` cycles after it ends.
-After ``ring_rst_n`` they read 0 until the snapshot is loaded again. In both
-cases a read that starts 20 ``ring_clk`` cycles after the reset ends sees
-the ``clk`` domain as it is, whichever cycle of a transfer the reset cut.
+Unlisted bits read 0 and ignore writes. A write to ``CONTROL``,
+``TABLE_ADDR``, ``TABLE_DATA0`` to ``TABLE_DATA3`` or ``SENSOR_CONTROL``
+takes effect before the next packet, so a read in the next packet returns
+it, and so does the increment of ``TABLE_ADDR`` after a ``TABLE_WRITE``.
+
+``STATUS.clk_in_reset`` follows ``rst_n`` through a synchronizer. The other
+``STATUS`` fields, ``ERROR`` and ``DROOP_COUNT`` are a snapshot of the
+``clk`` domain that is renewed continuously, so a read can be up to 20
+``ring_clk`` cycles old. While ``rst_n`` is low the snapshot is not renewed,
+so these fields keep their values from before the reset until a few
+``ring_clk`` cycles after it ends. After ``ring_rst_n`` they read 0 until
+the snapshot is loaded again. In both cases a read that starts 20
+``ring_clk`` cycles after the reset ends sees the ``clk`` domain as it is,
+whichever cycle of a transfer the reset cut.
 
 ``STATUS.table_write_pending`` is 1 while the ``clk`` side holds a table
 write, from the edge that takes it until the write has reached the
-table-read stage of every group, eight ``clk`` cycles. The snapshot catches
-that window only now and then, so a read of 1 is not guaranteed for every
-table write.
+table-read stage of every group, eight ``clk`` cycles (nine when the table
+write waits for an operation's second pass). The snapshot catches that
+window only now and then, so a read of 1 is not guaranteed for every table
+write.
 
 An accepted ``TABLE_WRITE`` copies ``TABLE_ADDR`` and ``TABLE_DATA0`` to
 ``TABLE_DATA3`` into the handshake to the ``clk`` domain, then adds one to
@@ -379,9 +395,10 @@ from the edge that samples the header (slot 0).
      - Busy for headers in slots
      - Accepted from slot
    * - ``TABLE_WRITE``
-     - Issue slot of the fifth ``clk`` edge after the launch edge
-     - 3 to 7
-     - 8
+     - Issue slot of the fifth ``clk`` edge after the launch edge, or of the
+       sixth when the fifth carries an operation's second pass
+     - 3 to 7, and at more than one pass also 8
+     - 8, or 9 at more than one pass
    * - ``ERROR`` write of 1
      - ``queue_overflow`` cleared at the fourth ``clk`` edge after the
        launch edge
