@@ -24,7 +24,7 @@ Clocks and resets
      - Main clock, 1.41 GHz (709 ps) in functional mode, 100 MHz in scan shift.
    * - ``rst_n``
      - Active-low reset of the ``clk`` domain, synchronous to ``clk``.
-       Minimum length 32 ``clk`` cycles.
+       Minimum length 32 ``clk`` cycles, 64 at power-up.
    * - ``ring_clk``
      - Ring clock, 250 MHz (4.0 ns), asynchronous to ``clk``. 100 MHz in
        scan shift.
@@ -179,7 +179,8 @@ inactive.
    * - ``rst_n``
      - Clears the queue, the bypass and issue registers, every pipeline valid
        bit, the credit logic, the droop stall and capture, ``ERROR``,
-       ``DROOP_COUNT`` and the ``clk`` side of both handshakes. Held and
+       ``DROOP_COUNT`` and the ``clk`` side of both handshakes, but for a
+       table write or error clear that it has taken. Held and
        in-flight operations are lost, with no result and no credit.
        ``credit_return`` and ``res_valid`` stay low and ``op_valid`` is
        ignored while it is low. The ring keeps running: registers in the
@@ -196,9 +197,18 @@ inactive.
        handshakes. Packets in flight through the node are lost.
        ``ring_out_valid`` is low while it is low. After it ends, the node
        ignores flits until it has seen an idle slot (``ring_in_valid``
-       low, sampled at or after the edge at which the reset ends). A table
-       write that the ``clk`` side has already issued completes. Operations
-       are not affected.
+       low, sampled at or after the edge at which the reset ends). The
+       ``clk`` side has taken every table write or error clear accepted
+       before the reset, and makes it. Operations are not affected.
+
+Both resets together, in any order and overlap, leave a table write accepted
+before them made whole in every group, after ``rst_n`` ends and ahead of any
+operation accepted after it. This holds while ``rst_n`` is shorter than its
+power-up length of 64 ``clk`` cycles. At power-up, apply ``ring_rst_n`` no
+later than ``rst_n`` and hold ``rst_n`` for at least 64 cycles, so that the
+``clk`` side's copy of the command, unknown at power-up, is cleared. A
+``rst_n`` that long, with a ``ring_rst_n`` inside it, clears a table write
+still held there too, and the write is lost.
 
 Ring interface
 --------------

@@ -124,7 +124,8 @@ behind the minimum lengths.
      - Queue pointers and occupancy, bypass and issue valid bits, every
        pipeline valid bit in the top and the groups, credit logic, droop
        capture and stall, the sticky overflow, the droop count, the ``clk``
-       side of both handshakes
+       side of both handshakes but for a command that it has taken (see
+       Table writes)
    * - ``ring_rst_n``
      - ``ring_clk``
      - 8 ``ring_clk`` cycles (32 ns)
@@ -187,18 +188,29 @@ Clearing the pipeline needs nothing beyond the deepest copy, because every
 valid bit is reset directly. In shift mode both clocks run at 10 ns, so 32
 cycles are 32 ``ring_clk`` cycles.
 
+At power-up ``rst_n`` must be held for 64 ``clk`` cycles, with ``ring_rst_n``
+applied no later than ``rst_n``. The ``clk`` side keeps a table write or error
+clear that it has taken through any shorter ``rst_n``, since a shorter reset
+looks the same as one that meets an accepted write, and from an unknown start
+state that copy is unknown. Only a ``rst_n`` of 64 cycles or more, at a time
+when the ring side's request is down, clears it. A write still held then is
+lost, which needs a ``ring_rst_n`` inside a ``rst_n`` of that length.
+
 Length of ``ring_rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``ring_rst_n`` drops the ring side's request, the ``clk`` side sees it
-fall within three ``clk`` edges (2.1 ns). A table-write slot that it has
-already issued runs on to the table-read stage, at most five ``clk`` cycles
-later, and then the ``clk`` side drops its acknowledge. The ring side sees that
-within three ``ring_clk`` edges. Two cycles for the ring copies, two for the
-``clk`` side and three for the synchronizer make seven ``ring_clk`` cycles, so
-both sides of each handshake are idle when an 8-cycle reset ends. After either
-reset, the ring side raises a new request only once it has seen the
-acknowledge low.
+fall within three ``clk`` edges (2.1 ns). A command that the ``clk`` side has
+taken is still made, with no acknowledge, at once or after a ``rst_n`` that
+holds it (see Table writes). A table-write slot that it has already issued
+runs on to the table-read stage, at most five ``clk`` cycles later, and then
+the ``clk`` side drops its acknowledge. The ring side sees that within three
+``ring_clk`` edges. Two cycles for the ring copies, two for the ``clk`` side
+and three for the synchronizer make seven ``ring_clk`` cycles, so the ring
+side of each handshake is idle when an 8-cycle reset ends. A new command then
+waits at the ``clk`` side until any command still held there has been made.
+After either reset, the ring side raises a new request only once it has seen
+the acknowledge low.
 
 Units
 -----
@@ -398,11 +410,16 @@ groups 0 and 1 and edge 8 in groups 2 and 3.
 Every operation therefore uses exactly the tables written in slots issued
 before its own.
 
-The ``clk`` side acknowledges the write only when it has reached the
+The ``clk`` side keeps its copy of the write until the write has reached the
 table-read stage of every group, five edges after the west-bar issue
-register. A ``rst_n`` before then cancels the slot but leaves the request
-standing, so the write is issued again after the reset. A repeated write puts
-the same word into the same entry, so it is harmless.
+register, and only then acknowledges it. A ``rst_n`` before then cancels the
+slot but not the copy, so the write is issued again, whole, after the reset.
+This holds whatever ``ring_rst_n`` does meanwhile, because a ``rst_n``
+shorter than its power-up length never clears the copy (see Length of
+``rst_n``). A ``rst_n`` between the table-read stage and the acknowledge
+reaching the ring side leaves the ring side's request standing, so the write
+is issued once more. A repeated write puts the same word into the same entry,
+so it is harmless.
 
 Memories
 --------
@@ -469,7 +486,8 @@ Clock-domain crossings
      - ``ring_clk``
      - Status snapshot: queue empty and occupancy, droop stalled, table write
        pending, overflow, droop count
-     - Held data under a four-phase request, request through ``sync_cell``
+     - Held data under a four-phase request and while ``rst_n`` is low,
+       request through ``sync_cell``
    * - ``clk``
      - ``ring_clk``
      - In-reset flag of the ``clk`` domain

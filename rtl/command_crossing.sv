@@ -1,6 +1,8 @@
 // Ring to clk command handshake
 
-module command_crossing (
+module command_crossing #(
+  parameter int POWER_UP_CYCLES = 64
+) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        launch,
@@ -29,6 +31,8 @@ module command_crossing (
   logic        held_select;
   logic [7:0]  held_index;
   logic [63:0] held_data;
+  logic [POWER_UP_CYCLES-1:0] reset_age;
+  logic        power_up_clear;
 
   // Raise the request with held data
   // A launch comes only while the handshake is idle, so it needs no priority over the acknowledge.
@@ -80,8 +84,27 @@ module command_crossing (
     end
   end
 
+  // Count the cycles of rst_n up to the power-up length
+  // A shift register, unlike a counter, is known after its length in cycles
+  // from any start state.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n)
+      reset_age <= '0;
+    else
+      reset_age <= {reset_age[POWER_UP_CYCLES-2:0], 1'b1};
+  end
+
+  // Drop a command that no request stands for after a power-up length of rst_n
+  // A request that still stands is kept, so that it issues at once after the
+  // reset.
+  assign power_up_clear = reset_age[POWER_UP_CYCLES-1] && !request_sync;
+
+  // Keep a taken command through rst_n
+  // A ring reset inside rst_n drops the request, so this copy is then the
+  // only record of an accepted write. Only a reset of the power-up length
+  // clears it, because a shorter one cannot be told from a warm reset.
+  always_ff @(posedge clk) begin
+    if (power_up_clear)
       command_valid <= 1'b0;
     else if (start)
       command_valid <= 1'b1;
@@ -93,9 +116,7 @@ module command_crossing (
   // Such a command still completes but gets no acknowledge, so that a new
   // request raised after the ring reset is not taken as done.
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      withdrawn <= 1'b0;
-    else if (!command_valid)
+    if (!command_valid)
       withdrawn <= 1'b0;
     else if (!request_sync)
       withdrawn <= 1'b1;

@@ -19,7 +19,9 @@ module status_crossing #(
   logic [WIDTH-1:0] held_status;
 
   // Sample and request whenever the last transfer has closed
-  assign sample = !request && !acknowledge_sync;
+  // rst_n drops the request outside the handshake, so the sample waits for the
+  // reset to end. The ring side may still be loading the word held before it.
+  assign sample = rst_n && !request && !acknowledge_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -115,7 +115,7 @@ reason = "rst_n registered in the clk domain, then synchronized into ring_clk, w
 scheme = "qualified"
 from = ["u_ring_registers.u_status_crossing.held_status"]
 to = ["u_ring_registers.u_status_crossing.snapshot"]
-reason = "status held in the clk domain while the four-phase request is up; the ring side loads it only on its synchronized request"
+reason = "status held in the clk domain while the four-phase request is up and while rst_n is low; the ring side loads it only on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"

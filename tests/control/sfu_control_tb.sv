@@ -348,7 +348,7 @@ module sfu_control_tb;
   task automatic reset_all();
     rst_n <= 1'b0;
     ring_rst_n <= 1'b0;
-    repeat (40) @(posedge clk);
+    repeat (64) @(posedge clk);
     @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     repeat (2) @(posedge ring_clk);
