@@ -90,9 +90,7 @@
       "+test=tables +seed=9",
       "+test=resets +seed=10",
       "+test=crossings +seed=11 +verilator+rand+reset+2",
-      "+test=reset_overlap +seed=12",
-      "+test=reset_overlap +seed=13 +period_ns=4.0",
-      "+test=status_reset +seed=14"
+      "+test=reset_faults +seed=12"
     ],
     "timescale": "1ps/1ps"
   },

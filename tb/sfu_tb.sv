@@ -94,15 +94,24 @@ module sfu_tb;
   bit shift_clocks = 0;
   localparam realtime SHIFT_HALF_PERIOD = 5.0;
 
+  realtime clk_high;
+  realtime clk_low;
+
+  // Set the clk period, which takes effect at the next half period
+  task automatic set_clk_period(realtime period_ns);
+    int period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_period = period_ns;
+    clk_high = real'(period_ps / 2) / 1000.0;
+    clk_low = real'(period_ps - period_ps / 2) / 1000.0;
+  endtask
+
   task automatic run_clocks();
-    int period_ps = $rtoi(clk_period * 1000.0 + 0.5);
-    realtime high = real'(period_ps / 2) / 1000.0;
-    realtime low = real'(period_ps - period_ps / 2) / 1000.0;
     realtime phase = real'($urandom_range(3999)) / 1000.0;
+    set_clk_period(clk_period);
     fork
       forever begin
-        #(shift_clocks ? SHIFT_HALF_PERIOD : low) clk = 1'b1;
-        #(shift_clocks ? SHIFT_HALF_PERIOD : high) clk = 1'b0;
+        #(shift_clocks ? SHIFT_HALF_PERIOD : clk_low) clk = 1'b1;
+        #(shift_clocks ? SHIFT_HALF_PERIOD : clk_high) clk = 1'b0;
       end
       begin
         #(phase);
@@ -374,8 +383,7 @@ module sfu_tb;
       "tables": test_tables();
       "ring_reset": test_ring_reset();
       "crossings": test_crossings();
-      "reset_overlap": test_reset_overlap();
-      "status_reset": test_status_reset();
+      "reset_faults": test_reset_faults();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_report();

@@ -560,6 +560,18 @@
   // Accepted table write met by rst_n, then ring_rst_n, at their minimum lengths
   // Edges are counted from the launch edge (edge 1 is the first clk edge after it) and
   // ring slots from the header. rst_n and ring_rst_n alone follow as a reference.
+  // Both reset faults: the table write under both resets at the run's clk period and at 4.0 ns, then
+  // the status snapshot under rst_n at the run's period
+  task automatic test_reset_faults();
+    realtime period = clk_period;
+    test_reset_overlap();
+    progress("the same at a clk period of 4.0 ns");
+    set_clk_period(4.0);
+    test_reset_overlap();
+    set_clk_period(period);
+    test_status_reset();
+  endtask
+
   task automatic test_reset_overlap();
     int segments [$];
     int edges [$];
@@ -570,7 +582,7 @@
     int other = 0;
     int judged = 0;
     string outcome;
-    watchdog_ns = 150000.0;
+    watchdog_ns = $realtime + 150000.0;
     power_up();
     segments.push_back($urandom_range(63));
 
@@ -736,7 +748,7 @@
     int segments [$];
     int rounds = 30;
     int stale = 0;
-    watchdog_ns = 150000.0;
+    watchdog_ns = $realtime + 150000.0;
     power_up();
     segments.push_back($urandom_range(63));
     load_segments(segments);
