@@ -11,6 +11,11 @@ load_design $::env(ECO_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 
+# Repair settings of the place-and-route tool, where the build names a file of them
+if {[info exists ::env(ECO_REPAIR_HOOK)] && $::env(ECO_REPAIR_HOOK) ne ""} {
+  source $::env(ECO_REPAIR_HOOK)
+}
+
 # Constraints as after the tree: port budgets from the mean clock arrival at the registers
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
@@ -124,20 +129,36 @@ proc eco_route {block nets args} {
   }
 }
 
-# Repair setup, then hold with the delay cells freed for it alone, as after the tree, and return the nets of
-# every instance that the repair and legalization added, resized, moved or turned
+# Repair setup, then hold where it misses, with the delay cells freed for it alone as after the tree, then
+# setup again, and return the nets of every instance that the repair and legalization added, resized, moved
+# or turned
 proc eco_repair {block} {
   set before [eco_snapshot $block]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
-  if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-  }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-    set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
+  # Hold repair runs only where hold misses its margin. With every endpoint met it still pads those that meet
+  # hold narrowly with delay cells, and on a trial top it turned a repeater of the return path from the hub
+  # into a delay cell that cost the path 60.9 ps of setup (runs/22_partition_budgets.rst).
+  if {[eco_worst min] < $::env(ECO_HOLD_MARGIN)} {
+    if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+      unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    }
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+      set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+    }
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+  } else {
+    puts [format "eco: hold meets its %s ps margin (worst %.1f ps), no hold repair" $::env(ECO_HOLD_MARGIN) \
+      [eco_worst min]]
   }
   detailed_placement
   check_placement -verbose
+  return [eco_changed_nets $block $before]
+}
+
+# Nets of every instance added, resized, moved or turned since the snapshot
+proc eco_changed_nets {block before} {
   set after [eco_snapshot $block]
   set changed {}
   dict for {name state} $after {
@@ -224,6 +245,65 @@ for {set round 0} {$round < $::env(ECO_DETOUR_ROUNDS)} {incr round} {
   source $::env(FASTROUTE_TCL)
   eco_extract $spef
   eco_report "detour round $round"
+}
+
+# Nets still over the slew limit after the detour rounds are long straight wires: the 303 um net from the
+# status snapshot in the west bar to the ring read multiplexer reached 321 ps at its far load, 1 ps over the
+# sign-off limit. Each gets a repeater halfway to its loads beyond 100 um from the driver, and the nets that
+# it splits are routed again. The design repair would do it too, but it buffers thousands of other nets
+# against the ECO's tighter limit.
+proc eco_add_repeaters {block nets} {
+  set dbu [$block getDbUnitsPerMicron]
+  set changed {}
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x0 y0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $x0) + abs($y - $y0) < 100.0 * $dbu} continue
+      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $far] == 0} continue
+    set x [expr {($x0 + [tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0) / 2.0 / $dbu}]
+    set y [expr {($y0 + [tcl::mathfunc::max {*}$ys] / 2.0 + [tcl::mathfunc::min {*}$ys] / 2.0) / 2.0 / $dbu}]
+    set repeater [insert_buffer -buffer_cell $::env(ECO_REPEATER_CELL) -load_pins $far -location [list $x $y] \
+      -buffer_name eco_repeater -net_name eco_repeater_net]
+    incr count
+    dict set changed $name $net
+    foreach iterm [[$block findInst [get_full_name $repeater]] getITerms] {
+      set split [$iterm getNet]
+      if {$split ne "NULL" && ![$split isSpecial]} { dict set changed [$split getName] $split }
+    }
+    puts [format "eco: repeater [get_full_name $repeater] on %s at %.1f %.1f for %d loads" $name $x $y [llength $far]]
+  }
+  return [list $count $changed]
+}
+
+set nets [eco_slew_nets]
+if {[dict size $nets] > 0} {
+  puts "eco: repeater round, [dict size $nets] nets over the slew limit"
+  lassign [eco_add_repeaters $block $nets] count nets
+  if {$count > 0} {
+    set before [eco_snapshot $block]
+    detailed_placement
+    check_placement -verbose
+    set nets [dict merge $nets [eco_changed_nets $block $before]]
+    global_route -start_incremental
+    eco_route $block $nets
+    eco_extract $spef
+    eco_report "repeater round"
+  }
 }
 
 # Nets other than the sensor's with wire on M1 to M6 over the sensor or its halo. Only the corridor over the

@@ -11,8 +11,12 @@ export ECO_HOLD_MARGIN = 5
 # extraction read two loads 4 ps over the limit where the flow's own read them under it.
 export ECO_MAX_SLEW = 305
 
-# Rounds after the first, each repairing timing where it misses and routing the changed nets again
-export ECO_ROUNDS = 0
+# Rounds after the first, each repairing timing where it misses and routing the changed nets again, since
+# routing a round's changes takes back part of what its repair gained (runs/22_partition_budgets.rst)
+export ECO_ROUNDS = 3
 
 # Rounds that route the nets still over the slew limit again with the M6 and M7 capacity margin lifted
 export ECO_DETOUR_ROUNDS = 4
+
+# Repeater for a long net still over the slew limit after the detour rounds
+export ECO_REPEATER_CELL = BUFx8_ASAP7_75t_R
