@@ -274,3 +274,4 @@ include $(TOOLS_DIR)/flat_timing.mk
 include $(CURDIR)/scripts/signoff.mk
 include $(CURDIR)/scripts/ci.mk
 include $(CURDIR)/scripts/handoff.mk
+include $(CURDIR)/scripts/scan_en.mk

@@ -282,6 +282,16 @@ come with the netlist. The droop capture is set asynchronously and is not on
 a chain. ``make scan-shift`` shifted through all 41 chains of the routed top
 with none failing (``runs/16_clean_signoff.rst``).
 
+``scan_en`` may change only while both clocks are stopped. It must then
+settle for at least 1.8 ns before the next rising edge of ``clk`` and 1.3 ns
+before the next rising edge of ``ring_clk`` at the block's pins, the time
+that it needs on the final layout to reach every scan multiplexer and
+clock-gate test pin at the slow corner (1,787 ps and 1,289 ps, with the
+pin driven by a ``BUFx2``). No mode times this transition, because case
+analysis holds ``scan_en`` at 0 in functional mode and at 1 in shift mode.
+``make scan-en-settle`` measures it on the final layouts
+(``runs/23_reset_crossings.rst``).
+
 What you receive
 ----------------
 
@@ -381,12 +391,16 @@ each cycle to the top on either side:
    * - Ports
      - Input delay, max / min
      - Output delay, max / min
-   * - ``in_*``, ``rst_n``, ``scan_en``, ``scan_in``
+   * - ``in_*``, ``rst_n``, ``scan_in``
      - 400 / 20 ps
      -
    * - ``out_*``, ``scan_out``
      -
      - 400 / 0 ps
+   * - ``scan_en``
+     - none, held at 0 in functional mode and at 1 in shift mode by case
+       analysis
+     -
 
 The partition's timing views are written for each corner in a session of its
 own, from constraints without a driving cell, and the top's clock tree
