@@ -439,7 +439,8 @@
   // two ring_clk edges ahead, so that rst_n can start before it is sampled at a slow clk.
   localparam int NO_EDGE = 1000;
 
-  task automatic overlap_case(int segment, int clk_edge, int ring_slot, output string outcome);
+  task automatic overlap_case(int segment, int clk_edge, int ring_slot, int reset_cycles,
+                              output string outcome);
     int index = 2 * 64 + segment;
     int ticket;
     bit accepted;
@@ -502,7 +503,7 @@
       if (clk_edge != NO_EDGE) begin
         #(real'(first_after + (clk_edge - 3) * step_ps + step_ps / 4 - now_ps()) / 1000.0);
         fork
-          operations.apply_reset(RESET_CYCLES);
+          operations.apply_reset(reset_cycles);
           begin
             @(negedge rst_n);
             @(posedge clk);
@@ -547,7 +548,8 @@
     else if (ring_slot == 0)
       what = $sformatf("rst_n alone from clk edge %0d", clk_edge);
     else
-      what = $sformatf("rst_n from clk edge %0d and ring_rst_n from slot %0d", clk_edge, ring_slot);
+      what = $sformatf("rst_n from clk edge %0d for %0d cycles and ring_rst_n from slot %0d", clk_edge,
+                       reset_cycles, ring_slot);
     check(outcome == "new word",
           $sformatf("accepted TABLE_WRITE of main entry %0d, %s: operations after the resets used the %s",
                     index, what, outcome));
@@ -576,6 +578,7 @@
     int segments [$];
     int edges [$];
     int slots [$];
+    int lengths [$];
     int order [$];
     int lost = 0;
     int torn = 0;
@@ -593,22 +596,34 @@
       load_checked(TABLE_OFFSET, segments[0] * 4 + quarter, 0);
 
     // List the cases, both resets first and then each alone
+    // Both resets at their minimum lengths, then with rst_n at 63 cycles, the longest that
+    // keeps the write, at the edge before the issue and at the edge after it.
     for (int clk_edge = -1; clk_edge <= 6; clk_edge++)
       for (int ring_slot = 3; ring_slot <= 6; ring_slot++) begin
         edges.push_back(clk_edge);
         slots.push_back(ring_slot);
+        lengths.push_back(RESET_CYCLES);
       end
     foreach (edges[i])
       order.push_back(i);
     order.shuffle();
+    for (int clk_edge = 4; clk_edge <= 6; clk_edge += 2)
+      for (int ring_slot = 3; ring_slot <= 6; ring_slot++) begin
+        edges.push_back(clk_edge);
+        slots.push_back(ring_slot);
+        lengths.push_back(POWER_UP_RESET_CYCLES - 1);
+        order.push_back(edges.size() - 1);
+      end
     for (int clk_edge = -1; clk_edge <= 6; clk_edge++) begin
       edges.push_back(clk_edge);
       slots.push_back(0);
+      lengths.push_back(RESET_CYCLES);
       order.push_back(edges.size() - 1);
     end
     for (int ring_slot = 3; ring_slot <= 6; ring_slot++) begin
       edges.push_back(NO_EDGE);
       slots.push_back(ring_slot);
+      lengths.push_back(RESET_CYCLES);
       order.push_back(edges.size() - 1);
     end
 
@@ -616,7 +631,7 @@
                        order.size()));
     foreach (order[i]) begin
       int case_index = order[i];
-      overlap_case(segments[0], edges[case_index], slots[case_index], outcome);
+      overlap_case(segments[0], edges[case_index], slots[case_index], lengths[case_index], outcome);
       if (outcome == "not judged")
         continue;
       judged++;
@@ -627,9 +642,10 @@
       else if (outcome != "new word")
         other++;
       if (outcome != "new word" || i % 8 == 7)
-        progress($sformatf("case %0d of %0d, rst_n edge %s, ring_rst_n slot %s: %s", i + 1,
-                           order.size(),
+        progress($sformatf("case %0d of %0d, rst_n edge %s for %0d cycles, ring_rst_n slot %s: %s",
+                           i + 1, order.size(),
                            edges[case_index] == NO_EDGE ? "none" : $sformatf("%0d", edges[case_index]),
+                           lengths[case_index],
                            slots[case_index] == 0 ? "none" : $sformatf("%0d", slots[case_index]),
                            outcome));
     end
