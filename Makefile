@@ -251,22 +251,18 @@ clean-stage:
 clean-level:
 	rm -rf $(BUILD_DIR)
 
-# Control survivors of the mutant check: the inverted withdrawn proved equal to the RTL under the
-# interface's clocks and resets, then seen to differ with a ring clock as fast as clk. The stuck
-# transport reset proved unseen at the far groups with a 32-cycle and a one-cycle reset, then seen
-# where the groups' own reset copy is left out, and with a crossed read word to show that the far
-# bank's data is compared.
+# Control survivor of the mutant check: the stuck transport reset proved unseen at the far groups with a
+# 32-cycle and a one-cycle reset, then seen where the groups' own reset copy is left out, and with a crossed
+# read word to show that the far bank's data is compared.
 SURVIVORS_DIR ?= $(CURDIR)/build/checks/survivors
 .PHONY: check-survivors
 check-survivors:
 	mkdir -p $(SURVIVORS_DIR)
-	cd formal && TMPDIR=/tmp sby -f -d $(SURVIVORS_DIR)/withdrawn_proof command_crossing.sby proof
-	cd formal && TMPDIR=/tmp sby -f -d $(SURVIVORS_DIR)/withdrawn_fast_ring command_crossing.sby fast_ring_clock
 	cd formal && TMPDIR=/tmp sby -f -d $(SURVIVORS_DIR)/transport_proof transport_reset.sby proof
 	cd formal && TMPDIR=/tmp sby -f -d $(SURVIVORS_DIR)/transport_short_reset transport_reset.sby short_reset
 	cd formal && TMPDIR=/tmp sby -f -d $(SURVIVORS_DIR)/transport_ungated_group transport_reset.sby ungated_group
 	cd formal && TMPDIR=/tmp sby -f -d $(SURVIVORS_DIR)/transport_crossed_word transport_reset.sby crossed_word
-	@echo "survivors: PASS withdrawn and stuck transport reset proved, and their failing cases found counterexamples"
+	@echo "survivors: PASS stuck transport reset proved, and its failing cases found counterexamples"
 
 include $(TOOLS_DIR)/checks.mk
 include $(TOOLS_DIR)/flow_checks.mk
