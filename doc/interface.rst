@@ -486,7 +486,10 @@ group *g*), chains 32 to 39 hold the top's ``clk`` registers and chain 40 its
 
 While ``scan_en`` is high the functional outputs are not defined. A shift
 leaves every register and the table contents undefined, so after
-``scan_en`` falls you must apply both resets at their minimum lengths and
-load the tables again before sending operations that use them. As after any
+``scan_en`` falls you must apply both resets and load the tables again
+before sending operations that use them. With ``rst_n`` at its power-up
+length of 64 cycles, no table write or error clear is left from the shifted
+state. At its minimum length, one such command may be made after the reset,
+ahead of the loads. As after any
 reset, an operation is accepted in the first cycle after ``rst_n`` ends and a
 ring request in the first packet after ``ring_rst_n`` ends.
