@@ -12,7 +12,11 @@ FLOW_STAGES = 6_final 5_route 5_1_grt 4_cts 3_place
 FLOW_CHECK_STAGE ?= $(firstword $(foreach stage,$(FLOW_STAGES),$(if $(wildcard $(ORFS_RESULTS)/$(stage).odb $(ORFS_RESULTS)/$(stage).def),$(stage))))
 FLOW_RESULT_DEF = $(ORFS_RESULTS)/$(FLOW_CHECK_STAGE).def
 FLOW_CHECK_DEF ?= $(if $(FLOW_CHECK_STAGE),$(if $(shell test -f $(FLOW_RESULT_DEF) && test ! $(ORFS_RESULTS)/$(FLOW_CHECK_STAGE).odb -nt $(FLOW_RESULT_DEF) && echo current),$(FLOW_RESULT_DEF),$(FLOW_CHECK_DIR)/$(FLOW_CHECK_STAGE).def))
-FLOW_CHECK_DRC_REPORT ?= $(FLOW_REPORTS)/5_route_drc.rpt
+# DRC report of the last routing: the post-route ECO's where it is not older than detailed routing's, since
+# the ECO routes the nets of detailed routing's violations again and writes its report after its last pass
+FLOW_ROUTE_DRC = $(FLOW_REPORTS)/5_route_drc.rpt
+FLOW_ECO_DRC = $(FLOW_REPORTS)/5_4_eco_drc.rpt
+FLOW_CHECK_DRC_REPORT ?= $(if $(shell test -f $(FLOW_ECO_DRC) && test ! $(FLOW_ROUTE_DRC) -nt $(FLOW_ECO_DRC) && echo current),$(FLOW_ECO_DRC),$(FLOW_ROUTE_DRC))
 FLOW_CHECK_SETTINGS = PLATFORM_DIR PLATFORM_TCL TECH_LEF SC_LEF ADDITIONAL_LEFS CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
 	RCX_RULES SET_RC_TCL LAYER_PARASITICS_FILE
 
