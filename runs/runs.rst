@@ -441,3 +441,30 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - -
      - 0
      - -
+   * - ``23_reset_crossings`` (top on the new RTL, detailed routing, before the ECO)
+     - sfu
+     - detailed route
+     - -39.8
+     - -0.418
+     - +7.4
+     - 0 (617 edges over, free tracks)
+     - 2
+     - -
+   * - ``23_reset_crossings`` (ECO in four rounds, hold where it misses, repeater round)
+     - sfu
+     - ECO; sign-off slack and electrical
+     - +4.5 (ECO), +7.7 (sign-off)
+     - 0
+     - +6.4
+     - -
+     - 0
+     - -
+   * - ``23_reset_crossings`` (release 1.2, clean checkout of ``a76c411``)
+     - both
+     - sign-off, whole
+     - +21.8 and +7.7; +2.3 flat
+     - 0
+     - +9.6 and +6.4
+     - -
+     - 0
+     - 5,217.96 and 7,070.85
