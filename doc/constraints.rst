@@ -301,8 +301,10 @@ minimum for each corner (below), cleared channel A's west edge of M5 straps
 and clocked the far return stage early, and the top on it closed, but flat
 timing across both levels missed by 7.4 ps inside the groups and the top took
 new shares of the pins (``runs/22_partition_budgets.rst``). The budgets in
-effect are therefore still the 400 ps of the table above, on the layouts of
-release 1.1, and the six misses stay in ``signoff/pending``. Adopting derived
+effect are therefore still the 400 ps of the table above. On the top of
+release 1.2 seven groups of pins miss them, release 1.1's six and ``rst_n``
+into ``u_group1`` (``runs/23_reset_crossings.rst``), and the misses stay in
+``signoff/pending``. Adopting derived
 budgets needs them derived again from the top that the rebuilt group gives,
 until the two agree.
 

@@ -970,16 +970,20 @@ the south half ran at 75 to 90% and the north half at 40%, and the routed top
 missed by 92.8 ps before this repair (``runs/12_top_eco.rst``).
 
 The ECO first routes again the nets of any violation that detailed routing
-left, because extraction keeps no parasitics of a layout with shorts. One
-round then repairs setup (5 ps in hand) and hold (5 ps) where they miss and
-routes again the nets that the repair changed, every net over 305 ps of slew
-and the nets of any router violation. Detour rounds follow when a net is
-still over the slew limit or a failing path has a net routed 1.5 times its
-span or more: those nets are routed again with the M6 and M7 margin lifted,
-which gives them the direct path. A router violation that four passes do
-not clear stops the ECO. On the layout of ``runs/15_west_bar.rst`` one round
-leaves the flow at +4.3 ps and 0 nets over the slew limit, and no detour
-round runs. A last round routes again any net other than the sensor's that
+left, because extraction keeps no parasitics of a layout with shorts. Up to
+four rounds then repair setup (5 ps in hand), and hold (5 ps) only where it
+misses, followed by setup again, and route again the nets that the repair
+changed, every net over 305 ps of slew and the nets of any router violation.
+The repair values 1% of the period at 20% of area, since cell area counts
+for little at the top. Detour rounds follow when a net is still over the
+slew limit or a failing path has a net routed 1.5 times its span or more:
+those nets are routed again with the M6 and M7 margin lifted, which gives
+them the direct path. A net still over the slew limit after them gets a
+repeater halfway to its loads beyond 100 um of its driver. A router
+violation that four passes do not clear stops the ECO. On the layout of
+``runs/23_reset_crossings.rst`` the first round's repair changes nothing,
+the second reaches +4.5 ps, and the repeater round buffers one 303 um net.
+A last round routes again any net other than the sensor's that
 detailed routing took onto M1 to M6 over the sensor or its halo, with the
 free M5 tracks of the corridor over the pin row blocked for that round
 (three nets, ``runs/17_top_signoff.rst``).
