@@ -238,3 +238,22 @@ that the run built, from 14:49:00 to 15:15:40 UTC, beside it:
 
 The top has its area goal open, so no release run was made of it.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit ``48c2dea``, with an empty home
+folder, passed 34 of 35 steps in 2,169 s. The ring unit bench failed: its
+checker required ``command_valid`` low at every reset edge, and its
+``both_resets`` case allowed a write to be lost, both the crossing before
+``2a39f39``. Commit ``399cfd9`` judges ``command_valid`` only out of reset,
+requires each accepted write made once (twice where ``rst_n`` came after it
+was done but before the acknowledge reached the ring side), and holds the
+bench's power-up ``rst_n`` 64 cycles. On the RTL before ``2a39f39`` the new
+``both_resets`` fails (writes at offsets 0, 1 and 3 made 0 times). ``.ci/run``
+on a clean clone of ``399cfd9`` passed all 35 steps in 2,097 s:
+
+.. code-block:: text
+
+    ci: failed steps: none
+    35 passed, 0 failed
+
