@@ -394,8 +394,10 @@ The handshake is launched at the ``ring_clk`` edge after the one that
 samples the write's data flit, two edges after its header. The ``clk`` side
 takes the command at the third ``clk`` edge after the launch edge. The
 timing that follows from it is fixed at the nominal clock periods, whatever
-the phase between the clocks, and is given in ``ring_clk`` slots counted
-from the edge that samples the header (slot 0).
+the phase between the clocks, except for a ``TABLE_WRITE`` header in slot 8
+after a write that took the sixth edge, which is refused at some phases. It
+is given in ``ring_clk`` slots counted from the edge that samples the header
+(slot 0).
 
 .. list-table:: Command timing at 709 ps and 4.0 ns
    :header-rows: 1
@@ -407,8 +409,8 @@ from the edge that samples the header (slot 0).
    * - ``TABLE_WRITE``
      - Issue slot of the fifth ``clk`` edge after the launch edge, or of the
        sixth when the fifth carries an operation's second pass
-     - 3 to 7, and at more than one pass also 8
-     - 8, or 9 at more than one pass
+     - 3 to 7, and at some phases 8 when the write takes the sixth edge
+     - 8, or 9 when the write takes the sixth edge
    * - ``ERROR`` write of 1
      - ``queue_overflow`` cleared at the fourth ``clk`` edge after the
        launch edge
