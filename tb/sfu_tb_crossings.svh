@@ -559,9 +559,6 @@
     load_checked(TABLE_MAIN, index, 0);
   endtask
 
-  // Accepted table write met by rst_n, then ring_rst_n, at their minimum lengths
-  // Edges are counted from the launch edge (edge 1 is the first clk edge after it) and
-  // ring slots from the header. rst_n and ring_rst_n alone follow as a reference.
   // Both reset faults: the table write under both resets at the run's clk period and at 4.0 ns, then
   // the status snapshot under rst_n at the run's period
   task automatic test_reset_faults();
@@ -574,6 +571,11 @@
     test_status_reset();
   endtask
 
+  localparam int LONG_RESET_CYCLES = 64;
+
+  // Accepted table write met by rst_n, then ring_rst_n
+  // Edges are counted from the launch edge (edge 1 is the first clk edge after it) and
+  // ring slots from the header. rst_n and ring_rst_n alone follow as a reference.
   task automatic test_reset_overlap();
     int segments [$];
     int edges [$];
@@ -584,6 +586,9 @@
     int torn = 0;
     int other = 0;
     int judged = 0;
+    int long_judged = 0;
+    int long_lost = 0;
+    int long_torn = 0;
     string outcome;
     watchdog_ns = $realtime + 150000.0;
     power_up();
@@ -596,8 +601,8 @@
       load_checked(TABLE_OFFSET, segments[0] * 4 + quarter, 0);
 
     // List the cases, both resets first and then each alone
-    // Both resets at their minimum lengths, then with rst_n at 63 cycles, the longest that
-    // keeps the write, at the edge before the issue and at the edge after it.
+    // Both resets at their minimum lengths, then with rst_n at 63 cycles at the edge before
+    // the issue and at the edge after it.
     for (int clk_edge = -1; clk_edge <= 6; clk_edge++)
       for (int ring_slot = 3; ring_slot <= 6; ring_slot++) begin
         edges.push_back(clk_edge);
@@ -614,6 +619,21 @@
         lengths.push_back(POWER_UP_RESET_CYCLES - 1);
         order.push_back(edges.size() - 1);
       end
+
+    // Add rst_n of 64 cycles at every edge and slot, then one longer rst_n at each edge
+    for (int clk_edge = -1; clk_edge <= 6; clk_edge++)
+      for (int ring_slot = 3; ring_slot <= 6; ring_slot++) begin
+        edges.push_back(clk_edge);
+        slots.push_back(ring_slot);
+        lengths.push_back(LONG_RESET_CYCLES);
+        order.push_back(edges.size() - 1);
+      end
+    for (int clk_edge = -1; clk_edge <= 6; clk_edge++) begin
+      edges.push_back(clk_edge);
+      slots.push_back($urandom_range(6, 3));
+      lengths.push_back($urandom_range(324, LONG_RESET_CYCLES + 1));
+      order.push_back(edges.size() - 1);
+    end
     for (int clk_edge = -1; clk_edge <= 6; clk_edge++) begin
       edges.push_back(clk_edge);
       slots.push_back(0);
@@ -641,6 +661,13 @@
         torn++;
       else if (outcome != "new word")
         other++;
+      if (lengths[case_index] >= LONG_RESET_CYCLES && slots[case_index] > 0) begin
+        long_judged++;
+        if (outcome == "old word (lost)")
+          long_lost++;
+        else if (outcome == "new word in lanes 0-15, old in 16-31 (torn)")
+          long_torn++;
+      end
       if (outcome != "new word" || i % 8 == 7)
         progress($sformatf("case %0d of %0d, rst_n edge %s for %0d cycles, ring_rst_n slot %s: %s",
                            i + 1, order.size(),
@@ -651,6 +678,8 @@
     end
     progress($sformatf("%0d cases judged: %0d lost, %0d torn, %0d otherwise wrong", judged, lost,
                        torn, other));
+    progress($sformatf("%0d of them with rst_n of %0d cycles or more: %0d lost, %0d torn",
+                       long_judged, LONG_RESET_CYCLES, long_lost, long_torn));
     check(judged == order.size(), $sformatf("only %0d of %0d cases free of a race", judged,
                                             order.size()));
     settle();

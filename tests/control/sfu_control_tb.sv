@@ -617,93 +617,119 @@ module sfu_control_tb;
     drain(500);
   endtask
 
-  // Accepted table write met by rst_n, then ring_rst_n, at their minimum lengths
+  localparam int LONG_RESET_CYCLES = 64;
+
+  // Accepted table write met by rst_n, then ring_rst_n
   // Edge k counts clk edges from the launch (edge 1 is the first after it), slots count ring
   // edges from the header. Edge 7 stands for no rst_n and slot 2 for no ring_rst_n, so each
   // reset also runs alone. The clocks start together, so the phase moves by 450 ps a ring cycle.
+  task automatic overlap_case(input int clk_edge, input int ring_slot, input int reset_cycles,
+                              input logic [31:0] word, inout int lost, inout int torn);
+    logic [5:0] status;
+    logic [31:0] near_word;
+    logic [31:0] far_word;
+    longint header_edge;
+    longint launch;
+    longint first_after;
+    int count_before;
+    bit clk_reset = clk_edge <= 6;
+    bit ring_reset = ring_slot >= 3;
+
+    // Set the address and data registers
+    ring_write(8'h04, 16'h0000, status);
+    ring_write(8'h05, word[15:0], status);
+    ring_write(8'h06, word[31:16], status);
+    ring_write(8'h07, 16'h0000, status);
+    ring_write(8'h08, 16'h0000, status);
+    table_previous = table_word;
+    table_word = word;
+    table_issue_number = -1;
+    count_before = responses;
+
+    // Drive the header at a falling ring edge and find the clk edges around the launch
+    // Every input changes at a falling edge, clear of the edges that sample it.
+    @(negedge ring_clk);
+    header_edge = longint'($time) + RING_HALF;
+    launch = header_edge + 4 * RING_HALF;
+    first_after = CLK_HALF + ((launch - CLK_HALF) / (2 * CLK_HALF) + 1) * 2 * CLK_HALF;
+    fork
+      begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= {2'd1, 6'd0, 8'h09};
+        @(negedge ring_clk);
+        ring_in_data <= 16'h0000;
+        @(negedge ring_clk);
+        ring_in_valid <= 1'b0;
+        if (ring_reset) begin
+          repeat (ring_slot - 2) @(negedge ring_clk);
+          ring_rst_n <= 1'b0;
+          repeat (8) @(negedge ring_clk);
+          ring_rst_n <= 1'b1;
+        end
+      end
+      if (clk_reset) begin
+        #(first_after + longint'(clk_edge - 1) * 2 * CLK_HALF - CLK_HALF - 1 - longint'($time));
+        @(negedge clk);
+        rst_n <= 1'b0;
+        repeat (reset_cycles) @(negedge clk);
+        rst_n <= 1'b1;
+      end
+    join
+    check(responses == count_before + 1 && response_status == 6'd0,
+          $sformatf("edge %0d slot %0d: TABLE_WRITE not answered with status 0", clk_edge, ring_slot));
+
+    // Check that operations after the resets use the new word
+    table_previous = word;
+    repeat (4) @(posedge ring_clk);
+    run_stream(1, 0);
+    drain(200);
+    repeat (60) @(posedge clk);
+    run_stream(1, 0);
+    drain(200);
+    near_word = dut.u_group0.gen_lane[0].u_lane.table_current;
+    far_word = dut.u_group3.gen_lane[LANES-1].u_lane.table_current;
+    if (near_word !== word && far_word !== word) lost++;
+    if (near_word === word && far_word !== word) torn++;
+    check(near_word === word && far_word === word,
+          $sformatf("rst_n from clk edge %s, ring_rst_n from slot %s: near groups hold %h, far groups %h, written %h",
+                    clk_reset ? $sformatf("%0d for %0d cycles", clk_edge, reset_cycles) : "none",
+                    ring_reset ? $sformatf("%0d", ring_slot) : "none", near_word, far_word, word));
+    repeat (10) @(posedge ring_clk);
+  endtask
+
   task automatic test_reset_overlap();
     int lost = 0;
     int torn = 0;
     int cases = 0;
+    int long_lost = 0;
+    int long_torn = 0;
+    int long_cases = 0;
     $display("reset_overlap: rst_n from clk edges -1 to 6 after a TABLE_WRITE's launch, ring_rst_n from slots 3 to 6, together and alone");
     for (int clk_edge = -1; clk_edge <= 7; clk_edge++)
       for (int ring_slot = 2; ring_slot <= 6; ring_slot++) begin
-        logic [31:0] word = 32'h6000_0000 + 32'(cases);
-        logic [5:0] status;
-        logic [31:0] near_word;
-        logic [31:0] far_word;
-        longint header_edge;
-        longint launch;
-        longint first_after;
-        int count_before;
-        bit clk_reset = clk_edge <= 6;
-        bit ring_reset = ring_slot >= 3;
-        if (!clk_reset && !ring_reset)
+        if (clk_edge == 7 && ring_slot == 2)
           continue;
+        overlap_case(clk_edge, ring_slot, 32, 32'h6000_0000 + 32'(cases), lost, torn);
         cases++;
-
-        // Set the address and data registers
-        ring_write(8'h04, 16'h0000, status);
-        ring_write(8'h05, word[15:0], status);
-        ring_write(8'h06, word[31:16], status);
-        ring_write(8'h07, 16'h0000, status);
-        ring_write(8'h08, 16'h0000, status);
-        table_previous = table_word;
-        table_word = word;
-        table_issue_number = -1;
-        count_before = responses;
-
-        // Drive the header at a falling ring edge and find the clk edges around the launch
-        // Every input changes at a falling edge, clear of the edges that sample it.
-        @(negedge ring_clk);
-        header_edge = longint'($time) + RING_HALF;
-        launch = header_edge + 4 * RING_HALF;
-        first_after = CLK_HALF + ((launch - CLK_HALF) / (2 * CLK_HALF) + 1) * 2 * CLK_HALF;
-        fork
-          begin
-            ring_in_valid <= 1'b1;
-            ring_in_data <= {2'd1, 6'd0, 8'h09};
-            @(negedge ring_clk);
-            ring_in_data <= 16'h0000;
-            @(negedge ring_clk);
-            ring_in_valid <= 1'b0;
-            if (ring_reset) begin
-              repeat (ring_slot - 2) @(negedge ring_clk);
-              ring_rst_n <= 1'b0;
-              repeat (8) @(negedge ring_clk);
-              ring_rst_n <= 1'b1;
-            end
-          end
-          if (clk_reset) begin
-            #(first_after + longint'(clk_edge - 1) * 2 * CLK_HALF - CLK_HALF - 1 - longint'($time));
-            @(negedge clk);
-            rst_n <= 1'b0;
-            repeat (32) @(negedge clk);
-            rst_n <= 1'b1;
-          end
-        join
-        check(responses == count_before + 1 && response_status == 6'd0,
-              $sformatf("edge %0d slot %0d: TABLE_WRITE not answered with status 0", clk_edge, ring_slot));
-
-        // Check that operations after the resets use the new word
-        table_previous = word;
-        repeat (4) @(posedge ring_clk);
-        run_stream(1, 0);
-        drain(200);
-        repeat (60) @(posedge clk);
-        run_stream(1, 0);
-        drain(200);
-        near_word = dut.u_group0.gen_lane[0].u_lane.table_current;
-        far_word = dut.u_group3.gen_lane[LANES-1].u_lane.table_current;
-        if (near_word !== word && far_word !== word) lost++;
-        if (near_word === word && far_word !== word) torn++;
-        check(near_word === word && far_word === word,
-              $sformatf("rst_n from clk edge %s, ring_rst_n from slot %s: near groups hold %h, far groups %h, written %h",
-                        clk_reset ? $sformatf("%0d", clk_edge) : "none", ring_reset ? $sformatf("%0d", ring_slot) : "none",
-                        near_word, far_word, word));
-        repeat (10) @(posedge ring_clk);
       end
     $display("reset_overlap: %0d cases, %0d writes lost, %0d torn", cases, lost, torn);
+
+    // Hold rst_n 64 cycles at every edge and slot, then longer at each edge
+    $display("reset_overlap: rst_n of %0d cycles from every edge and slot, then of %0d to 324 cycles from each edge",
+             LONG_RESET_CYCLES, LONG_RESET_CYCLES + 1);
+    for (int clk_edge = -1; clk_edge <= 6; clk_edge++)
+      for (int ring_slot = 3; ring_slot <= 6; ring_slot++) begin
+        overlap_case(clk_edge, ring_slot, LONG_RESET_CYCLES, 32'h6000_0000 + 32'(cases + long_cases),
+                     long_lost, long_torn);
+        long_cases++;
+      end
+    for (int clk_edge = -1; clk_edge <= 6; clk_edge++) begin
+      overlap_case(clk_edge, $urandom_range(6, 3), $urandom_range(324, LONG_RESET_CYCLES + 1),
+                   32'h6000_0000 + 32'(cases + long_cases), long_lost, long_torn);
+      long_cases++;
+    end
+    $display("reset_overlap: %0d cases with rst_n of %0d cycles or more, %0d writes lost, %0d torn", long_cases,
+             LONG_RESET_CYCLES, long_lost, long_torn);
   endtask
 
   // Read three registers in consecutive packets
