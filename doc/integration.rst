@@ -128,10 +128,8 @@ synchronize them. ``rst_n`` must be asserted and released on ``clk`` and held
 for at least 32 ``clk`` cycles. ``ring_rst_n`` must be asserted and released
 on ``ring_clk`` and held for at least 8 ``ring_clk`` cycles. Either can be
 asserted alone, and the effect of each is given in :doc:`interface`. At
-power-up, assert ``ring_rst_n`` no later than ``rst_n`` and hold ``rst_n`` for
-at least 64 ``clk`` cycles, which clears the ``clk`` side's unknown copy of a
-ring command. The register file must reset its credit count to 64 with the
-same ``rst_n``.
+power-up, both resets at these minimum lengths suffice, in any order. The
+register file must reset its credit count to 64 with the same ``rst_n``.
 
 The tables survive both resets but have no defined content at power-up. Load
 them over the ring after the first reset and before the first operation.

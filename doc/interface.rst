@@ -24,7 +24,7 @@ Clocks and resets
      - Main clock, 1.41 GHz (709 ps) in functional mode, 100 MHz in scan shift.
    * - ``rst_n``
      - Active-low reset of the ``clk`` domain, synchronous to ``clk``.
-       Minimum length 32 ``clk`` cycles, 64 at power-up.
+       Minimum length 32 ``clk`` cycles.
    * - ``ring_clk``
      - Ring clock, 250 MHz (4.0 ns), asynchronous to ``clk``. 100 MHz in
        scan shift.
@@ -201,14 +201,14 @@ inactive.
        ``clk`` side has taken every table write or error clear accepted
        before the reset, and makes it. Operations are not affected.
 
-Both resets together, in any order and overlap, leave a table write accepted
-before them made whole in every group, after ``rst_n`` ends and ahead of any
-operation accepted after it. This holds while ``rst_n`` is shorter than its
-power-up length of 64 ``clk`` cycles. At power-up, apply ``ring_rst_n`` no
-later than ``rst_n`` and hold ``rst_n`` for at least 64 cycles, so that the
-``clk`` side's copy of the command, unknown at power-up, is cleared. A
-``rst_n`` that long, with a ``ring_rst_n`` inside it, clears a table write
-still held there too, and the write is lost.
+Both resets together, in any order, overlap and length, leave a table write
+accepted before them made whole in every group, after ``rst_n`` ends and
+ahead of any operation accepted after it. No reset clears the ``clk`` side's
+copy of a command before it is made. At power-up, apply both resets at their
+minimum lengths or longer, in any order. The copy then holds an unknown
+command, which may be made once after ``rst_n`` ends, ahead of any operation
+and table load; the tables have no defined content at power-up, so this
+changes nothing that an operation uses after the tables are loaded.
 
 Ring interface
 --------------
@@ -489,9 +489,8 @@ group *g*), chains 32 to 39 hold the top's ``clk`` registers and chain 40 its
 While ``scan_en`` is high the functional outputs are not defined. A shift
 leaves every register and the table contents undefined, so after
 ``scan_en`` falls you must apply both resets and load the tables again
-before sending operations that use them. With ``rst_n`` at its power-up
-length of 64 cycles, no table write or error clear is left from the shifted
-state. At its minimum length, one such command may be made after the reset,
-ahead of the loads. As after any
+before sending operations that use them. One table write or error clear
+left from the shifted state may be made after the reset, ahead of the loads.
+As after any
 reset, an operation is accepted in the first cycle after ``rst_n`` ends and a
 ring request in the first packet after ``ring_rst_n`` ends.

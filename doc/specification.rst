@@ -188,21 +188,27 @@ Clearing the pipeline needs nothing beyond the deepest copy, because every
 valid bit is reset directly. In shift mode both clocks run at 10 ns, so 32
 cycles are 32 ``ring_clk`` cycles.
 
-At power-up ``rst_n`` must be held for 64 ``clk`` cycles, with ``ring_rst_n``
-applied no later than ``rst_n``. The ``clk`` side keeps a table write or error
-clear that it has taken through any shorter ``rst_n``, since a shorter reset
-looks the same as one that meets an accepted write, and from an unknown start
-state that copy is unknown. Only a ``rst_n`` of 64 cycles or more, at a time
-when the ring side's request is down, clears it. A write still held then is
-lost, which needs a ``ring_rst_n`` inside a ``rst_n`` of that length.
+The ``clk`` side keeps a table write or error clear that it has taken
+through a ``rst_n`` of any length, with or without a ``ring_rst_n``, since no
+reset can be told from one that meets an accepted write. Power-up needs no
+longer reset. From an unknown start state the copy holds an unknown command,
+which the sequencer takes in its first slot after ``rst_n`` like any held
+command; an unknown table write then lands ahead of the table loads. The
+sequencer's ``held_command_done`` rises six edges after that slot, with the
+held write's ``command_done``, and from then on the crossing drops a command
+that it has held since the reset. From a known state this changes nothing,
+and from an unknown one it makes the copy known nine ``clk`` edges after
+``rst_n`` ends. In a four-state simulation from an unknown start, an
+operation accepted before then has unknown issue and result timing, because
+it waits one slot where a table write was held.
 
 Length of ``ring_rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 After ``ring_rst_n`` drops the ring side's request, the ``clk`` side sees it
 fall within three ``clk`` edges (2.1 ns). A command that the ``clk`` side has
-taken is still made, with no acknowledge, at once or after a ``rst_n`` that
-holds it (see Table writes). A table-write slot that it has already issued
+taken is still made, with no acknowledge, at once or after any ``rst_n`` that
+meets it (see Table writes). A table-write slot that it has already issued
 runs on to the table-read stage, at most five ``clk`` cycles later, and then
 the ``clk`` side drops its acknowledge. The ring side sees that within three
 ``ring_clk`` edges. Two cycles for the ring copies, two for the ``clk`` side
@@ -414,9 +420,8 @@ The ``clk`` side keeps its copy of the write until the write has reached the
 table-read stage of every group, five edges after the west-bar issue
 register, and only then acknowledges it. A ``rst_n`` before then cancels the
 slot but not the copy, so the write is issued again, whole, after the reset.
-This holds whatever ``ring_rst_n`` does meanwhile, because a ``rst_n``
-shorter than its power-up length never clears the copy (see Length of
-``rst_n``). A ``rst_n`` between the table-read stage and the acknowledge
+This holds whatever the length of ``rst_n`` and whatever ``ring_rst_n``
+does meanwhile, because no reset clears the copy (see Length of ``rst_n``). A ``rst_n`` between the table-read stage and the acknowledge
 reaching the ring side leaves the ring side's request standing, so the write
 is issued once more. A repeated write puts the same word into the same entry,
 so it is harmless.

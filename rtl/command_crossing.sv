@@ -1,8 +1,6 @@
 // Ring to clk command handshake
 
-module command_crossing #(
-  parameter int POWER_UP_CYCLES = 64
-) (
+module command_crossing (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        launch,
@@ -18,7 +16,8 @@ module command_crossing #(
   output logic        command_select,
   output logic [7:0]  command_index,
   output logic [63:0] command_data,
-  input  logic        command_done
+  input  logic        command_done,
+  input  logic        held_command_done
 );
 
   logic        request;
@@ -31,8 +30,8 @@ module command_crossing #(
   logic        held_select;
   logic [7:0]  held_index;
   logic [63:0] held_data;
-  logic [POWER_UP_CYCLES-1:0] reset_age;
-  logic        power_up_clear;
+  logic        started;
+  logic        held_clear;
 
   // Raise the request with held data
   // A launch comes only while the handshake is idle, so it needs no priority over the acknowledge.
@@ -84,31 +83,29 @@ module command_crossing #(
     end
   end
 
-  // Count the cycles of rst_n up to the power-up length
-  // A shift register, unlike a counter, is known after its length in cycles
-  // from any start state.
+  // Note a command taken since rst_n ended
   always_ff @(posedge clk) begin
-    if (rst_n)
-      reset_age <= '0;
-    else
-      reset_age <= {reset_age[POWER_UP_CYCLES-2:0], 1'b1};
+    if (!rst_n)
+      started <= 1'b0;
+    else if (start)
+      started <= 1'b1;
   end
 
-  // Drop a command that no request stands for after a power-up length of rst_n
-  // A request that still stands is kept, so that it issues at once after the
-  // reset.
-  assign power_up_clear = reset_age[POWER_UP_CYCLES-1] && !request_sync;
+  // Drop a command held through rst_n as the sequencer makes it
+  // The sequencer takes a held command in its first slot after the reset, so
+  // held_command_done rises with that command's command_done. From a known
+  // state this changes nothing; from an unknown one it is what makes the copy
+  // known after the first reset.
+  assign held_clear = rst_n && held_command_done && !started;
 
-  // Keep a taken command through rst_n
-  // A ring reset inside rst_n drops the request, so this copy is then the
-  // only record of an accepted write. Only a reset of the power-up length
-  // clears it, because a shorter one cannot be told from a warm reset.
+  // Keep a taken command through both resets until it is made
+  // A ring reset drops the request, so this copy can be the only record of an
+  // accepted write. No reset clears it, since no reset can be told from one
+  // that meets an accepted write.
   always_ff @(posedge clk) begin
-    if (power_up_clear)
-      command_valid <= 1'b0;
-    else if (start)
+    if (start)
       command_valid <= 1'b1;
-    else if (command_done)
+    else if (command_done || held_clear)
       command_valid <= 1'b0;
   end
 

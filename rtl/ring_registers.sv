@@ -17,6 +17,7 @@ module ring_registers (
   output logic [7:0]  command_index,
   output logic [63:0] command_data,
   input  logic        command_done,
+  input  logic        held_command_done,
   input  logic        status_queue_empty,
   input  logic        status_droop_stalled,
   input  logic        status_table_write_pending,
@@ -132,7 +133,8 @@ module ring_registers (
     .command_select (command_select),
     .command_index  (command_index),
     .command_data   (command_data),
-    .command_done   (command_done)
+    .command_done      (command_done),
+    .held_command_done (held_command_done)
   );
 
   // Register the clk domain reset beside its pin before it crosses, so

@@ -49,6 +49,7 @@ module sequencer
   input  logic                  command_valid,
   input  logic                  command_kind,
   output logic                  command_done,
+  output logic                  held_command_done,
 
   // Droop
   input  logic                  droop_alert_sync,
@@ -86,6 +87,7 @@ module sequencer
   logic                  droop_rise;
   logic [15:0]           droop_count;
   logic [4:0]            table_track;
+  logic [6:0]            reset_slots;
 
   logic                  stall;
   logic                  accept;
@@ -304,6 +306,21 @@ module sequencer
       command_done <= table_track[4] || clear_request;
     end
   end
+
+  // Mark the edge by which a command held through rst_n is done
+  // The first slot after the reset takes a held command, since no pass
+  // continues and no command is busy then. A table write's command_done
+  // rises six edges later, and an error clear's with the slot itself.
+  // held_command_done rises with the table write's and stays high until the
+  // next reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_slots <= '0;
+    else
+      reset_slots <= {reset_slots[5:0], 1'b1};
+  end
+
+  assign held_command_done = reset_slots[6];
 
   // Count droop events, a cycle after each rise
   always_ff @(posedge clk) begin

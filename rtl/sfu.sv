@@ -107,6 +107,7 @@ module sfu
   logic [7:0]            command_index;
   logic [63:0]           command_data;
   logic                  command_done;
+  logic                  held_command_done;
   logic                  status_queue_empty;
   logic                  status_droop_stalled;
   logic                  status_table_write_pending;
@@ -185,6 +186,7 @@ module sfu
     .command_valid              (command_valid),
     .command_kind               (command_kind),
     .command_done               (command_done),
+    .held_command_done          (held_command_done),
     .droop_alert_sync           (droop_alert_sync),
     .droop_stall_enable         (droop_stall_enable),
     .status_queue_empty         (status_queue_empty),
@@ -383,6 +385,7 @@ module sfu
     .command_index              (command_index),
     .command_data               (command_data),
     .command_done               (command_done),
+    .held_command_done          (held_command_done),
     .status_queue_empty         (status_queue_empty),
     .status_droop_stalled       (status_droop_stalled),
     .status_table_write_pending (status_table_write_pending),

@@ -38,7 +38,6 @@ package sfu_bench_pkg;
   localparam int LATENCY_EMPTY = 16;
   localparam int ISSUE_TO_RESULT = 13;
   localparam int RESET_CYCLES = 32;
-  localparam int POWER_UP_RESET_CYCLES = 64;
   localparam int RING_RESET_CYCLES = 8;
   localparam int QUEUE_CAPACITY = 64;
   localparam int STALL_BOUND = 5;

@@ -275,7 +275,7 @@ module sfu_tb;
   task automatic power_up();
     set_alert(1'b0);
     fork
-      operations.apply_reset(POWER_UP_RESET_CYCLES + $urandom_range(8));
+      operations.apply_reset(RESET_CYCLES + $urandom_range(8));
       ring.apply_reset(RING_RESET_CYCLES + $urandom_range(2));
     join
     ring.idle(2);

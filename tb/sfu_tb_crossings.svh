@@ -616,7 +616,7 @@
       for (int ring_slot = 3; ring_slot <= 6; ring_slot++) begin
         edges.push_back(clk_edge);
         slots.push_back(ring_slot);
-        lengths.push_back(POWER_UP_RESET_CYCLES - 1);
+        lengths.push_back(LONG_RESET_CYCLES - 1);
         order.push_back(edges.size() - 1);
       end
 

@@ -140,6 +140,13 @@ module sfu_control_tb;
     end
     if (dut.u_sequencer.bypass_load[0]) bypass_loads++;
     if (dut.command_done && !dut.command_kind) done_pulses++;
+
+    // A command held through rst_n is dropped only as it is done
+    if (dut.u_ring_registers.u_command_crossing.held_clear && dut.command_valid === 1'b1
+        && dut.command_done !== 1'b1) begin
+      $display("FAIL command held through rst_n dropped before its command_done");
+      errors++;
+    end
     if (dut.status_queue_occupancy > max_occupancy) max_occupancy = dut.status_queue_occupancy;
 
     // No queue operation may enter the issue register from the fifth edge after the alert
@@ -348,7 +355,7 @@ module sfu_control_tb;
   task automatic reset_all();
     rst_n <= 1'b0;
     ring_rst_n <= 1'b0;
-    repeat (64) @(posedge clk);
+    repeat (32) @(posedge clk);
     @(posedge ring_clk);
     ring_rst_n <= 1'b1;
     repeat (2) @(posedge ring_clk);

@@ -54,6 +54,7 @@ module ring_tb;
   logic [7:0]  command_index;
   logic [63:0] command_data;
   logic        command_done = 1'b0;
+  logic        held_command_done = 1'b0;
   logic        status_queue_empty = 1'b1;
   logic        status_droop_stalled = 1'b0;
   logic        status_table_write_pending = 1'b0;
@@ -104,6 +105,7 @@ module ring_tb;
     .command_index              (command_index),
     .command_data               (command_data),
     .command_done               (command_done),
+    .held_command_done          (held_command_done),
     .status_queue_empty         (status_queue_empty),
     .status_droop_stalled       (status_droop_stalled),
     .status_table_write_pending (status_table_write_pending),
@@ -345,12 +347,38 @@ module ring_tb;
     end
   end
 
-  // Check the clk side outputs
-  // A command that the clk side has taken stays valid through rst_n, so command_valid is
-  // judged only out of reset.
+  // Mark a command held through rst_n as made, as the sequencer does
+  // The stand-in issues a held command at the first edge after the reset, so held_command_done
+  // rises with that command's command_done, or at once where none is held.
+  bit       first_after_reset = 1'b1;
+  bit       held_settled = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n_sampled && command_valid === 1'bx)
+    if (!rst_n) begin
+      first_after_reset <= 1'b1;
+      held_command_done <= 1'b0;
+    end else begin
+      first_after_reset <= 1'b0;
+      if (first_after_reset && command_valid !== 1'b1)
+        held_command_done <= 1'b1;
+      else if (in_flight && !command_done && countdown <= 1)
+        held_command_done <= 1'b1;
+    end
+  end
+
+  // The clk side drops a held command only as it is done
+  always @(posedge clk)
+    if (rst_n && held_command_done && !u_ring_registers.u_command_crossing.started
+        && command_valid === 1'b1 && command_done !== 1'b1)
+      fail("held command dropped before its command_done");
+
+  // Check the clk side outputs
+  // A command that the clk side has taken stays valid through rst_n, and from an unknown start
+  // it is known once held_command_done has risen, so command_valid is judged only from then.
+  always @(posedge clk) begin
+    if (held_settled && command_valid === 1'bx)
       fail("command_valid unknown");
+    held_settled <= held_command_done === 1'b1;
     if (command_valid === 1'b1 && !command_valid_seen) begin
       valid_rises++;
       command_at_rise = {command_kind, command_select, command_index, command_data};
@@ -1041,6 +1069,27 @@ module ring_tb;
       expect_read(8'h04, 16'h0001, 6'd0);
       expect_read(8'h01, 16'h0001, 6'd0);
     end
+
+    // The same with rst_n of 64 cycles and longer, ring_rst_n inside it
+    for (int offset = 0; offset < 12; offset++) begin
+      int length = 64 + 24 * offset + random_range(0, 23);
+      done_delay = (offset % 2) ? 40 : 5;
+      wait_handshake_idle(200);
+      load_table_data(table_word(7000 + offset));
+      launch_table_write(at);
+      wait_ring(offset % 6);
+      fork
+        clk_reset(length);
+        begin
+          wait_ring(offset / 6);
+          ring_reset(8);
+        end
+      join
+      wait_handshake_idle(300 + length);
+      if (executions(table_word(7000 + offset)) < 1 || executions(table_word(7000 + offset)) > 2)
+        fail($sformatf("rst_n of %0d cycles at %0d: accepted table write executed %0d times",
+                       length, offset, executions(table_word(7000 + offset))));
+    end
     done_delay = 5;
   endtask
 
@@ -1305,8 +1354,8 @@ module ring_tb;
       end
     join_none
 
-    // Hold rst_n for its power-up length, which clears the command kept from the start state
-    wait_clk(64);
+    // Hold rst_n for its minimum length from the start state
+    wait_clk(32);
     #(100);
     rst_n = 1'b1;
     wait_slot(14);

@@ -107,13 +107,13 @@ module xprop_tb;
     ring_in_valid = 1'b0;
     ring_in_data = 'x;
 
-    // Hold both resets from an unknown start, rst_n for its power-up length
+    // Hold both resets from an unknown start, each at its minimum length
     $display("xprop: resets from an unknown state");
     repeat (2)
       @(negedge clk);
     fork
       begin
-        repeat (64)
+        repeat (32)
           @(negedge clk);
         rst_n = 1'b1;
       end
