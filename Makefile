@@ -103,11 +103,12 @@ $$(STAMPS_$(1))/route: $$(STAMPS_$(1))/grt
 
 # Post-route ECO on the levels that ECO_LEVELS names: reads the routed and filled database, writes 5_route.odb
 $$(STAMPS_$(1))/eco.sha: FORCE
-	$$(call content_hash,$$@,$(FLOW_SCRIPTS)/eco.tcl $$(wildcard $(CURDIR)/flow/$(1)/eco.mk) $(TOOLS_DIR)/eco_repair.mk $(TOOLS_DIR)/eco_repair.tcl)
+	$$(call content_hash,$$@,$(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/extract.tcl $$(wildcard $(CURDIR)/flow/$(1)/eco.mk) \
+		$(TOOLS_DIR)/eco_repair.mk $(TOOLS_DIR)/eco_repair.tcl)
 
 $$(STAMPS_$(1))/eco: $$(STAMPS_$(1))/route $(if $(filter $(1),$(ECO_LEVELS)),$$(STAMPS_$(1))/eco.sha)
 	$(if $(filter $(1),$(ECO_LEVELS)),$$(ORFS_$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl ECO_INPUT=5_3_fillcell.odb \
-		RUN_LOG_NAME_STEM=5_4_eco $(ECO_TOOL_VARS))
+		RUN_LOG_NAME_STEM=5_4_eco ECO_EXTRACTOR=openroad ECO_EXTRACT_SCRIPT=$(FLOW_SCRIPTS)/extract.tcl $(ECO_TOOL_VARS))
 	touch $$@
 
 $$(STAMPS_$(1))/finish: $$(STAMPS_$(1))/eco

@@ -27,9 +27,16 @@ set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 # Routing layers and adjustments as in global routing
 source $::env(FASTROUTE_TCL)
 
+# Extract in OpenROAD from the DEF (ECO_EXTRACTOR running ECO_EXTRACT_SCRIPT), as the sign-off timing does
 proc eco_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set def [file rootname $spef].def
+  write_def $def
+  set log [file rootname $spef]_extract.log
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(ECO_EXTRACTOR) -no_splash -no_init \
+                -threads $::env(NUM_CORES) -exit $::env(ECO_EXTRACT_SCRIPT) >$log 2>@1} message]} {
+    error "eco: extraction failed ($message), see $log"
+  }
+  if {![file exists $spef]} { error "eco: extraction wrote no $spef, see $log" }
   foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 }
 
