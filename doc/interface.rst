@@ -207,8 +207,10 @@ ahead of any operation accepted after it. No reset clears the ``clk`` side's
 copy of a command before it is made. At power-up, apply both resets at their
 minimum lengths or longer, in any order. The copy then holds an unknown
 command, which may be made once after ``rst_n`` ends, ahead of any operation
-and table load; the tables have no defined content at power-up, so this
-changes nothing that an operation uses after the tables are loaded.
+and table load. The tables have no defined content at power-up, so this
+changes nothing that an operation uses after the tables are loaded, but an
+operation accepted in the first cycle after the power-up reset can then
+issue one cycle late, as behind any table write.
 
 Ring interface
 --------------

@@ -26,6 +26,10 @@
   task automatic start_exact();
     set_alert(1'b0);
     progress("both resets at their minimum lengths from the start state");
+
+    // A command that the clk side holds from the start state takes the first slot after rst_n,
+    // so the first operation may issue a cycle late and its latency is judged as a bound only
+    add_disturbance($realtime, $realtime + (RESET_CYCLES + 12) * clk_period);
     fork
       operations.apply_reset(RESET_CYCLES - 1);
       begin
