@@ -11,20 +11,25 @@ FLAT_TYPICAL_MACROS = fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
 FLAT_SETTINGS = $(FLAT_DIR)/settings.txt
 flat_setting = $(shell sed -n 's/^$(1): *//p' $(FLAT_SETTINGS))
 
+# Parasitics of a routed level as sign-off reads them: OpenROAD's extraction from the final DEF, which the
+# hand-off writes. On the place-and-route tool's own extraction, flat setup read -1.5 ps on a top whose
+# OpenROAD extraction reads +7.3 ps (runs/24_long_resets.rst).
+FLAT_EXTRACTED = $(CURDIR)/build/handoff/$(1)/$(1).spef
+
 # The partition from its routed database
 FLAT_GROUP_NETLIST ?= $(RESULTS_lane_group)/6_final.v
-FLAT_GROUP_SPEF ?= $(RESULTS_lane_group)/6_final.spef
+FLAT_GROUP_SPEF ?= $(call FLAT_EXTRACTED,lane_group)
 FLAT_GROUP_ODB = $(RESULTS_lane_group)/6_final.odb
 
-# The top once routed, with the flow's extraction; before that the last stage that it reached (or the DEF
+# The top once routed, with OpenROAD's extraction; before that the last stage that it reached (or the DEF
 # named by FLAT_TOP_DEF), with wires estimated from the placement
-FLAT_TOP_ROUTED = $(if $(filter command line,$(origin FLAT_TOP_DEF)),,$(and $(wildcard $(RESULTS_sfu)/6_final.v),$(wildcard $(RESULTS_sfu)/6_final.spef)))
+FLAT_TOP_ROUTED = $(if $(filter command line,$(origin FLAT_TOP_DEF)),,$(and $(wildcard $(RESULTS_sfu)/6_final.v),$(wildcard $(RESULTS_sfu)/6_final.def)))
 FLAT_TOP_STAGE ?= $(firstword $(foreach stage,5_route 5_1_grt 4_cts 3_place,$(if $(wildcard $(RESULTS_sfu)/$(stage).odb),$(stage))))
 FLAT_TOP_DEF ?= $(if $(FLAT_TOP_STAGE),$(FLAT_DIR)/top/$(FLAT_TOP_STAGE).def)
 FLAT_TOP_TREE ?= $(if $(FLAT_TOP_ROUTED)$(filter 4_cts 5_1_grt 5_route,$(FLAT_TOP_STAGE)),1,0)
 FLAT_TOP_NETLIST = $(if $(FLAT_TOP_ROUTED),$(RESULTS_sfu)/6_final.v,$(FLAT_DIR)/top/sfu.v)
-FLAT_TOP_SPEF = $(if $(FLAT_TOP_ROUTED),$(RESULTS_sfu)/6_final.spef,$(FLAT_DIR)/top/sfu.spef)
-FLAT_TOP_PARASITICS = $(if $(FLAT_TOP_ROUTED),extracted by the flow,estimated from the placement of $(FLAT_TOP_DEF))
+FLAT_TOP_SPEF = $(if $(FLAT_TOP_ROUTED),$(call FLAT_EXTRACTED,sfu),$(FLAT_DIR)/top/sfu.spef)
+FLAT_TOP_PARASITICS = $(if $(FLAT_TOP_ROUTED),extracted in OpenROAD from the final DEF,estimated from the placement of $(FLAT_TOP_DEF))
 
 # Views of both levels as the flow reads them, without the partition's abstract
 FLAT_LIBS_slow = $(filter-out $(PARTITION_DIR)/%,$(sort $(call flat_setting,lane_group_SLOW_LIB_FILES) $(call flat_setting,sfu_SLOW_LIB_FILES)))
@@ -56,7 +61,8 @@ define flat_session
 	  test $$result -eq 0 || { echo "flat-timing: FAIL $(1) $(2) session, exit $$result, see $(FLAT_DIR)/sessions/$(1)_$(2).log"; status=1; };
 endef
 
-flat-timing: $(FLAT_SETTINGS) $(if $(FLAT_TOP_ROUTED),,$(filter $(FLAT_DIR)/top/%,$(FLAT_TOP_DEF)))
+flat-timing: $(FLAT_SETTINGS) $(if $(FLAT_TOP_ROUTED),$(FLAT_TOP_SPEF),$(filter $(FLAT_DIR)/top/%,$(FLAT_TOP_DEF))) \
+	$(filter $(call FLAT_EXTRACTED,lane_group),$(FLAT_GROUP_SPEF))
 	@test -n "$(FLAT_TOP_ROUTED)$(FLAT_TOP_DEF)" || { echo "flat-timing: FAIL no routed top and no placed stage in $(RESULTS_sfu); name a DEF with FLAT_TOP_DEF"; exit 1; }
 	@test -f $(FLAT_GROUP_ODB) -a ! $(FLAT_GROUP_ODB) -nt $(FLAT_GROUP_NETLIST) -a ! $(FLAT_GROUP_ODB) -nt $(FLAT_GROUP_SPEF) || \
 	  { echo "flat-timing: FAIL lane_group has no final database, or its netlist or SPEF is older than it"; exit 1; }
