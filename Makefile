@@ -252,9 +252,10 @@ clean-stage:
 clean-level:
 	rm -rf $(BUILD_DIR)
 
-# Control survivor of the mutant check: the stuck transport reset proved unseen at the far groups with a
+# Control survivors of the mutant check: the stuck transport reset proved unseen at the far groups with a
 # 32-cycle and a one-cycle reset, then seen where the groups' own reset copy is left out, and with a crossed
-# read word to show that the far bank's data is compared.
+# read word to show that the far bank's data is compared; the command crossing's started flag stuck at 1,
+# which only a four-state simulation sees, failed by the four-state reset check.
 SURVIVORS_DIR ?= $(CURDIR)/build/checks/survivors
 .PHONY: check-survivors
 check-survivors:
@@ -263,7 +264,8 @@ check-survivors:
 	cd formal && TMPDIR=/tmp sby -f -d $(SURVIVORS_DIR)/transport_short_reset transport_reset.sby short_reset
 	cd formal && TMPDIR=/tmp sby -f -d $(SURVIVORS_DIR)/transport_ungated_group transport_reset.sby ungated_group
 	cd formal && TMPDIR=/tmp sby -f -d $(SURVIVORS_DIR)/transport_crossed_word transport_reset.sby crossed_word
-	@echo "survivors: PASS stuck transport reset proved, and its failing cases found counterexamples"
+	bash tests/xprop/started_stuck.sh $(SURVIVORS_DIR)/started_stuck
+	@echo "survivors: PASS stuck transport reset proved, and its failing cases found counterexamples; stuck started flag failed"
 
 include $(TOOLS_DIR)/checks.mk
 include $(TOOLS_DIR)/flow_checks.mk
