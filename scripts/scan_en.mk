@@ -16,19 +16,20 @@ define settle_session
 	  test $$result -eq 0 -a -s $(SETTLE_DIR)/$(1).tsv || { echo "scan-en-settle: FAIL $(1) session, exit $$result, see $(SETTLE_DIR)/$(1).log"; status=1; };
 endef
 
-# The partition alone, the top with the partition's timing views, and both levels flat
+# The partition alone, the top with the partition's timing views, and both levels flat, each with OpenROAD's
+# extraction from its final DEF, as the flat timing reads them
 settle_partition = $(call settle_session,lane_group_$(1),lane_group,$(1),SETTLE_ODB=$(RESULTS_lane_group)/6_final.odb \
-	SETTLE_SPEF=$(RESULTS_lane_group)/6_final.spef SETTLE_LIBS="$(call handoff_libs,lane_group,$(1))")
-settle_top = $(call settle_session,sfu_$(1),sfu,$(1),SETTLE_ODB=$(RESULTS_sfu)/6_final.odb SETTLE_SPEF=$(RESULTS_sfu)/6_final.spef \
+	SETTLE_SPEF=$(call FLAT_EXTRACTED,lane_group) SETTLE_LIBS="$(call handoff_libs,lane_group,$(1))")
+settle_top = $(call settle_session,sfu_$(1),sfu,$(1),SETTLE_ODB=$(RESULTS_sfu)/6_final.odb SETTLE_SPEF=$(call FLAT_EXTRACTED,sfu) \
 	SETTLE_LIBS="$(call handoff_libs,sfu,$(1))" SETTLE_GROUP_MODULE=lane_group SETTLE_GROUP_RESULT=$(SETTLE_DIR)/lane_group_$(1).tsv)
 settle_flat = $(call settle_session,flat_$(1),sfu,$(1),SETTLE_NETLISTS="$(FLAT_GROUP_NETLIST) $(RESULTS_sfu)/6_final.v" \
-	SETTLE_GROUP_SPEF=$(FLAT_GROUP_SPEF) SETTLE_SPEF=$(RESULTS_sfu)/6_final.spef SETTLE_LEFS="$(FLAT_LEFS)" \
+	SETTLE_GROUP_SPEF=$(FLAT_GROUP_SPEF) SETTLE_SPEF=$(call FLAT_EXTRACTED,sfu) SETTLE_LEFS="$(FLAT_LEFS)" \
 	SETTLE_LIBS="$(FLAT_LIBS_$(1))" SETTLE_GROUP_MODULE=lane_group)
 
 .PHONY: scan-en-settle
 
 scan-en-settle: THREADS = $(SETTLE_THREADS)
-scan-en-settle: $(FLAT_SETTINGS)
+scan-en-settle: $(FLAT_SETTINGS) $(call FLAT_EXTRACTED,lane_group) $(call FLAT_EXTRACTED,sfu)
 	@rm -rf $(SETTLE_DIR)
 	@mkdir -p $(SETTLE_DIR)
 	@status=0; $(foreach corner,$(SETTLE_CORNERS),$(call settle_partition,$(corner))) \
