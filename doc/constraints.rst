@@ -302,9 +302,9 @@ and clocked the far return stage early, and the top on it closed, but flat
 timing across both levels missed by 7.4 ps inside the groups and the top took
 new shares of the pins (``runs/22_partition_budgets.rst``). The budgets in
 effect are therefore still the 400 ps of the table above. On the top of
-release 1.2 seven groups of pins miss them, release 1.1's six and ``rst_n``
-into ``u_group1`` (``runs/23_reset_crossings.rst``), and the misses stay in
-``signoff/pending``. Adopting derived
+release 1.3 seven groups of pins miss them, six of release 1.1's and
+``in_func`` into ``u_group3`` (``runs/24_long_resets.rst``), and the misses
+stay in ``signoff/pending``. Adopting derived
 budgets needs them derived again from the top that the rebuilt group gives,
 until the two agree.
 

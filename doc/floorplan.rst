@@ -969,8 +969,11 @@ the near lanes in the north half of the edge and SRAM columns 141 um high,
 the south half ran at 75 to 90% and the north half at 40%, and the routed top
 missed by 92.8 ps before this repair (``runs/12_top_eco.rst``).
 
-The ECO first routes again the nets of any violation that detailed routing
-left, because extraction keeps no parasitics of a layout with shorts. Up to
+The ECO times the layout against OpenROAD's extraction of its DEF, written
+after each change (``flow/scripts/extract.tcl``), with the platform's rules
+and via resistances, as the sign-off timing does. It first routes again the
+nets of any violation that detailed routing left, because extraction keeps
+no parasitics of a layout with shorts. Up to
 four rounds then repair setup (5 ps in hand), and hold (5 ps) only where it
 misses, followed by setup again, and route again the nets that the repair
 changed, every net over 305 ps of slew and the nets of any router violation.
@@ -981,8 +984,10 @@ those nets are routed again with the M6 and M7 margin lifted, which gives
 them the direct path. A net still over the slew limit after them gets a
 repeater halfway to its loads beyond 100 um of its driver. A router
 violation that four passes do not clear stops the ECO. On the layout of
-``runs/23_reset_crossings.rst`` the first round's repair changes nothing,
-the second reaches +4.5 ps, and the repeater round buffers one 303 um net.
+``runs/24_long_resets.rst`` the routed top meets setup at +5.6 ps and
+misses the hold margin at three endpoints (+2.1 ps), and one round ends at
++4.4 ps of setup and +8.8 ps of hold, with 521 hold buffers; no detour or
+repeater round is needed.
 A last round routes again any net other than the sensor's that
 detailed routing took onto M1 to M6 over the sensor or its halo, with the
 free M5 tracks of the corridor over the pin row blocked for that round

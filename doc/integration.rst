@@ -116,9 +116,8 @@ hold. The jitter of your clocks must fit within that uncertainty.
 ``clk`` enters at the north edge center. The top's tree reaches the groups'
 clock pins and the top's own registers, which it balances to the groups'
 insertion delay. The mean arrival at the
-port registers is 316.8 ps after the pin at the typical corner (the sign-off
-clocks check in the record "Table write and status snapshot under the
-resets, and the top laid out again"), and the
+port registers is 372.1 ps after the pin at the typical corner (the sign-off
+clocks check in the record "Table write under long resets, and the top laid out again"), and the
 block's Liberty view carries this insertion delay. ``ring_clk`` enters with the ring pins at
 the east end and clocks the ring node, the ring registers, the sensor
 control and the sensor.
@@ -149,9 +148,9 @@ typical corner only:
      - Each lane group
      - Run
    * - TT, 0.70 V, 25 C
-     - 765.3 mW (1.09 A)
-     - 131.4 mW, of which 103.9 mW are its SRAMs
-     - ``runs/23_reset_crossings.rst``
+     - 764.4 mW (1.09 A)
+     - 131.6 mW, of which 103.9 mW are its SRAMs
+     - ``runs/24_long_resets.rst``
    * - SS, 0.63 V, 100 C
      - not measured
      - not measured
@@ -259,13 +258,12 @@ own choice. None of them is characterized:
 top: no cell in the 4 um halo, no signal but the sensor's 18 nets on M1 to
 M6 over the sensor and its halo, the views against the figures above, and the
 slack at each sensor pin from the last sign-off run of that layout. On the
-layout of the record "Table write and status snapshot under the resets, and
-the top laid out again" the halo holds no cell and no other net runs on M1
+layout of the record "Table write under long resets, and the top laid out again" the halo holds no cell and no other net runs on M1
 to M6 over the sensor and its halo. The corridor over the pin row is closed on M4 (``flow/sfu/keepout.tcl``),
 and the post-route ECO routes again any other net that detailed routing
 takes into it. The worst slacks over both modes at the slow and fast corner
-are 21.3 ps of hold at ``trim[0]`` and 62.6 ps of hold at ``temperature[0]``
-(fast corner), with more than 1.7 ns of setup at every pin.
+are 29.4 ps of hold at ``enable`` and 62.5 ps of hold at ``temperature[5]``
+(fast corner), with more than 1.8 ns of setup at every pin.
 
 Scan
 ----
@@ -278,17 +276,17 @@ shift mode both clocks run at 100 MHz. ``scan_en`` also opens every clock
 gate. The chains are stitched after placement, so their lengths and order
 come with the netlist. The droop capture is set asynchronously and is not on
 a chain. ``make scan-shift`` shifted through all 41 chains of the routed top
-with none failing (``runs/23_reset_crossings.rst``).
+with none failing (``runs/24_long_resets.rst``).
 
 ``scan_en`` may change only while both clocks are stopped. It must then
-settle for at least 1.8 ns before the next rising edge of ``clk`` and 1.3 ns
+settle for at least 1.7 ns before the next rising edge of ``clk`` and 0.9 ns
 before the next rising edge of ``ring_clk`` at the block's pins, the time
 that it needs on the final layout to reach every scan multiplexer and
-clock-gate test pin at the slow corner (1,787 ps and 1,289 ps, with the
+clock-gate test pin at the slow corner (1,605 ps and 828 ps, with the
 pin driven by a ``BUFx2``). No mode times this transition, because case
 analysis holds ``scan_en`` at 0 in functional mode and at 1 in shift mode.
 ``make scan-en-settle`` measures it on the final layouts
-(``runs/23_reset_crossings.rst``).
+(``runs/24_long_resets.rst``).
 
 What you receive
 ----------------
@@ -369,12 +367,11 @@ Hand-off timing
 
 ``make handoff-timing`` times each level from its hand-off views alone, in
 every mode at the three corners, and compares every endpoint with the last
-sign-off run of the same layout. On the layouts of the record "Table write
-and status snapshot under the resets, and the top laid out again" every
-endpoint agreed within 0.008 ps at the top (37,049 endpoints in each mode and
-corner) and within 0.007 ps in the partition (26,688). The top's worst setup
-slack, 7.7 ps at SS, and its worst hold slack, 6.4 ps at SS (9.0 ps at FF),
-came out as sign-off gave them.
+sign-off run of the same layout. On the layouts of the record
+"Table write under long resets, and the top laid out again" every endpoint agreed within 0.002 ps at
+the top (36,825 endpoints in each mode and corner) and within 0.009 ps in the
+partition (26,688). The top's worst setup slack, 0.5 ps at SS, and its worst
+hold slack, 9.6 ps at FF (25.2 ps at SS), came out as sign-off gave them.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -406,14 +403,14 @@ own, from constraints without a driving cell, and the top's clock tree
 balances the partitions' clock pins by the insertion that the views give.
 
 ``make budget-report`` holds these budgets against flat timing of both
-levels, as :doc:`constraints` describes. On the layouts of the record "Table
-write and status snapshot under the resets, and the top laid out again"
-every path through a group pin meets flat setup and hold. The top takes
-more than its 400 ps on seven groups of pins, most of all on ``scan_out``
-(550.0 ps at SS), ``out_valid`` (549.6 ps), ``out_data`` (508.1 ps), the
-``in_data`` pins of ``u_group1`` (472.7 ps) and ``rst_n`` of ``u_group1``
-(421.3 ps), and it needs ``out_data`` of ``u_group0`` held 34.2 ps at SS and
-35.4 ps at FF longer than the 0 ps minimum provides. The budgets are
+levels, as :doc:`constraints` describes. On the layouts of the record
+"Table write under long resets, and the top laid out again" every path through a group pin meets
+flat setup and hold. The top takes more than its 400 ps on seven groups of
+pins, most of all on ``out_valid`` (549.7 ps at SS), ``scan_out`` (522.3
+ps), ``scan_in`` (507.9 ps), ``out_data`` (487.8 ps), the ``in_data`` pins
+of ``u_group1`` (456.3 ps) and ``in_func`` of ``u_group3`` (406.2 ps), and
+it needs ``out_data`` of ``u_group0`` held 60.8 ps at SS and 30.2 ps at FF
+longer than the 0 ps minimum provides. The budgets are
 therefore not derived from the top's paths. Budgets derived from an earlier
 top's report closed the group, but the top built on the rebuilt group did
 not route clean at channel A's south end (``runs/20_partition_budgets.rst``,
@@ -424,12 +421,12 @@ Not signed off
 --------------
 
 The lane-group partition is signed off by a whole sign-off run in both
-modes. On the layout of the record "Table write and status snapshot under
-the resets, and the top laid out again" the top passes every check of the
-sign-off command but the die area goal, so its verdict is open. Its static
-IR drop is 1.22% on VDD and 1.30% on VSS against 1.6%, and the sensor's
-supply pins see 0.20% and 0.27% against 1%. Flat timing across both levels
-meets setup (+2.3 ps at SS) and hold in both modes. The flat utilization (54.9% at placement against 62%),
+modes. On the layout of the record "Table write under long resets, and the top laid out again" the
+top passes every check of the sign-off command but the die area goal, so its
+verdict is open. Its static IR drop is 1.10% on VDD and 1.30% on VSS against
+1.6%, and the sensor's supply pins see 0.20% and 0.27% against 1%. Flat
+timing across both levels meets setup (+7.3 ps at SS) and hold (+9.6 ps at
+FF) in both modes. The flat utilization (54.9% at placement against 62%),
 the die area and the partition's budgets stand in ``signoff/pending``. The open rows of
 :doc:`design_review` name what is left, and the README gives the sign-off
 status.

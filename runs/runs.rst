@@ -468,3 +468,30 @@ cell area without macros. A dash marks a figure that the run did not produce.
      - -
      - 0
      - 5,217.96 and 7,070.85
+   * - ``24_long_resets`` (top on the new RTL, release 1.2's ECO)
+     - sfu
+     - ECO; sign-off slack and electrical
+     - +6.0 (ECO), +3.2 (sign-off)
+     - 0
+     - +7.2 (ECO), -1.1 (sign-off)
+     - 0 (73 edges over, free tracks)
+     - 0
+     - -
+   * - ``24_long_resets`` (ECO on OpenROAD's extraction)
+     - sfu
+     - ECO; sign-off slack and electrical
+     - +4.4 (ECO), +0.5 (sign-off)
+     - 0
+     - +9.6
+     - -
+     - 0
+     - -
+   * - ``24_long_resets`` (release 1.3, clean checkout of ``bd631eb``)
+     - both
+     - sign-off, whole
+     - +21.8 and +0.5; +7.3 flat
+     - 0
+     - +9.6 and +9.6
+     - -
+     - 0
+     - 5,217.96 and 6,904.8
