@@ -222,6 +222,17 @@ that the run built, from 19:34 to 19:59 UTC, beside it:
 
 The top has its area goal open, so no release run was made of it.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit ``801b1b9``, with an empty home
+folder, from 20:24:16 to 20:47:28 UTC (1,392 s):
+
+.. code-block:: text
+
+    ci: failed steps: none
+    35 passed, 0 failed
+
 .. image:: images/sfu_final.png
    :width: 600
    :alt: Routed top on the kept-command RTL, 621.81 x 177.66 um
