@@ -212,6 +212,13 @@ changes nothing that an operation uses after the tables are loaded, but an
 operation accepted in the first cycle after the power-up reset can then
 issue one cycle late, as behind any table write.
 
+In a four-state simulation from an unknown start, assert ``ring_rst_n`` no
+later than ``rst_n``, and send no operation before the eighth ``clk`` edge
+after the edge at which ``rst_n`` ends. An earlier operation leaves
+``credit_return`` and the queue unknown until the next ``rst_n``. At gate
+level, a later ``ring_rst_n`` leaves the command copy unknown, and with it the
+status of every ``TABLE_WRITE``. Hardware needs neither limit.
+
 Ring interface
 --------------
 

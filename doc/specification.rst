@@ -198,9 +198,16 @@ sequencer's ``held_command_done`` rises six edges after that slot, with the
 held write's ``command_done``, and from then on the crossing drops a command
 that it has held since the reset. From a known state this changes nothing,
 and from an unknown one it makes the copy known nine ``clk`` edges after
-``rst_n`` ends. In a four-state simulation from an unknown start, an
-operation accepted before then has unknown issue and result timing, because
-it waits one slot where a table write was held.
+``rst_n`` ends. In a four-state simulation from an unknown start, the
+sequencer's first slot after the reset, ``command_busy`` and each issue
+decision depend on the unknown ``command_valid`` until the copy is known, so
+an operation in those cycles makes ``credit_return`` unknown, and the held
+credit count and the queue stay unknown until the next ``rst_n``. At gate
+level the ring side's request is unknown until ``ring_rst_n``, so with
+``ring_rst_n`` after ``rst_n`` the crossing's ``start`` term is unknown after
+``rst_n`` ends; ``started`` then becomes unknown and ``held_clear`` does not
+make the copy known. The limits that follow are given in :doc:`interface`,
+Resets.
 
 Length of ``ring_rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~
